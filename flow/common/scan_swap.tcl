@@ -31,12 +31,24 @@ foreach name $scan_keep {
   dict set keep $name 1
 }
 
+# The database escapes the brackets of bus bits in its names and the list
+# does not, so names are compared without the escapes. Every listed flop
+# must be found, or a synchronizer would join a chain unseen.
 set plain {}
+set kept  0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} $master] && ![dict exists $keep [$inst getName]]} {
+  if {![regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} $master]} {
+    continue
+  }
+  if {[dict exists $keep [string map {\\ {}} [$inst getName]]]} {
+    incr kept
+  } else {
     lappend plain [list [$inst getName] $inst $master]
   }
+}
+if {$kept != [dict size $keep]} {
+  error "scan_swap: $kept of the [dict size $keep] synchronizer flops in scan_keep were found"
 }
 set plain [lsort -index 0 $plain]
 
