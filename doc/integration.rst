@@ -136,7 +136,7 @@ A lane is configured and started in the order listed below.
 4. Write CONTROL with ENABLE set for the lanes to start.
 
 Each write is answered before the next is issued, and a value reaches the
-lanes two to four core_clk cycles after the edge that raises its response.
+lanes three to five core_clk cycles after the edge that raises its response.
 The lanes therefore see every value of steps 1 to 3 before ENABLE. A lane
 whose STATUS.WAIT_RET is 1 starts only once its credit-link reset has been
 asserted and released.

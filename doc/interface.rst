@@ -68,9 +68,9 @@ core_rst_n falls, without waiting for a clock edge, and rises after the
 second or third rising edge of core_clk after core_rst_n rises. A beat
 offered at the first edge at which fill_ready is 1 is accepted.
 
-A beat transferred at edge t writes both of its blocks at edge t+2. A beat
+A beat transferred at edge t writes both of its blocks at edge t+3. A beat
 transferred at any edge before core_rst_n falls is written, even if the
-reset arrives before edge t+2. The slab is not cleared by any reset. Its
+reset arrives before edge t+3. The slab is not cleared by any reset. Its
 content after power-up is unknown until written.
 
 2.2 AXI4-Lite slave
@@ -234,7 +234,7 @@ The fields are defined below.
 GEOMETRY and LANEn_RANGE are sampled when a lane starts, so a write while
 the lane runs takes effect at its next start. LANEn_CREDITS is sampled
 when the credit count loads (section 5.3). A register write reaches the
-lanes two to four core_clk cycles after the edge that raises s_axi_bvalid.
+lanes three to five core_clk cycles after the edge that raises s_axi_bvalid.
 
 4 Stream order
 ==============

@@ -149,25 +149,30 @@ A read takes six cycles from the lane's request register to the lane's
 input register when no other requester contends for its pair. A fill beat
 joins the same pipeline at the arbiter. The registers of both paths are
 listed below, by the rising edge of core_clk at which they load. A fill
-beat transferred at edge t loads its input register at t, its bank
-command at t+1 and is written at t+2, which lines up with edges 1 to 3 of
-a read.
+beat transferred at edge t loads its input register at the west pins at
+t, crosses the field into its transport register beside the arbiter at
+t+1, loads its bank command at t+2 and is written at t+3, which lines up
+with edges 1 to 3 of a read.
 
-====  ==============================  ==============================  ========================
+====  ==============================  ==============================  ==================================
 Edge  Read                            Fill                            Place
-====  ==============================  ==============================  ========================
-0     lane request register                                           lane, west edge
-1     request queue head              fill input register (t)         top, beside the arbiter
-2     bank command register           bank command register (t+1)     top, arbiter column
-3     SRAM input latch                SRAM write (t+2)                bank
+====  ==============================  ==============================  ==================================
+0     lane request register           fill input register (t)         lane west edge, top west pins
+1     request queue head              fill transport register (t+1)   top, beside the arbiter
+2     bank command register           bank command register (t+2)     top, arbiter column
+3     SRAM input latch                SRAM write (t+3)                bank
 4     bank output register                                            bank pin channel
 5     crossbar output register                                        crossbar column
 6     lane input register                                             lane, west edge
-====  ==============================  ==============================  ========================
+====  ==============================  ==============================  ==================================
+
+The fill's transport register was added after the first routed top
+(design review L6), where the pair writes from the west pins through the
+arbiter's grant to the queues' pop missed setup in one cycle.
 
 The bank command register holds valid, write, row and a one-hot lane tag
 per pair. The write data is not copied into every command register. The
-fill port holds it at t+1 in two 128-bit registers, one for the even and
+fill port holds it at t+2 in two 128-bit registers, one for the even and
 one for the odd pairs, since a beat's two blocks always land on pairs 2m
 and 2m+1. The plan's two-entry skid buffer behind the fill input register
 is left out, because the fill has priority at every pair and a beat is

@@ -17,14 +17,14 @@ module koto_crd_tb;
   localparam real RET_PERIOD_NS  = 1.41844;
   localparam real SAMPLE_LEAD_NS = 0.02;
 
-  // A cleared ENABLE reaches the lanes 2 to 4 cycles after bvalid rises.
+  // A cleared ENABLE reaches the lanes 3 to 5 cycles after bvalid rises.
   // The lane's pin register, control and launch registers add up to 6
   // more, so a burst that begins later belongs to no old sweep.
-  localparam int STOP_CYCLES = 10;
+  localparam int STOP_CYCLES = 11;
 
   // cfg_rst_n clears ENABLE 2 to 3 cfg_clk cycles after it falls, and the
   // stop then takes as long as above
-  localparam int CFG_STOP_CYCLES = 16;
+  localparam int CFG_STOP_CYCLES = 17;
 
   localparam logic [7:0] REG_ID       = 8'h00;
   localparam logic [7:0] REG_GEOMETRY = 8'h04;

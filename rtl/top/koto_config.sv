@@ -68,6 +68,11 @@ module koto_config (
   logic [3:0][8:0] first_block;
   logic [3:0][9:0] block_count;
   logic [3:0][3:0] init_credits;
+  logic [3:0]      core_enable;
+  logic [3:0]      core_range_log2;
+  logic [3:0][8:0] core_first_block;
+  logic [3:0][9:0] core_block_count;
+  logic [3:0][3:0] core_init_credits;
 
   // Handshakes
   // Every ready and valid output falls as soon as cfg_rst_n is asserted.
@@ -215,11 +220,22 @@ module koto_config (
   // cfg_clk is core_clk divided by two in phase, and these are ordinary
   // single-cycle paths. A lane samples them only when it starts.
   always_ff @(posedge core_clk) begin
-    lane_enable       <= enable;
-    lane_range_log2   <= range_log2;
-    lane_first_block  <= first_block;
-    lane_block_count  <= block_count;
-    lane_init_credits <= init_credits;
+    core_enable       <= enable;
+    core_range_log2   <= range_log2;
+    core_first_block  <= first_block;
+    core_block_count  <= block_count;
+    core_init_credits <= init_credits;
+  end
+
+  // Transport register toward the lanes
+  // The registers stand at the west edge and the lanes at the east edge,
+  // so the copies cross the die in a cycle of their own.
+  always_ff @(posedge core_clk) begin
+    lane_enable       <= core_enable;
+    lane_range_log2   <= core_range_log2;
+    lane_first_block  <= core_first_block;
+    lane_block_count  <= core_block_count;
+    lane_init_credits <= core_init_credits;
   end
 
 endmodule

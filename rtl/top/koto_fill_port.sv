@@ -20,8 +20,12 @@ module koto_fill_port (
   logic         transfer;
   logic [3:0]   even_pair;
   logic         swap;
+  logic [15:0]  beat_pair;
+  logic [7:0]   beat_row;
   logic [255:0] beat_data;
   logic         beat_swap;
+  logic [255:0] moved_data;
+  logic         moved_swap;
 
   // The fill has priority at every pair, so the port is ready whenever the
   // core is out of reset. The asynchronous copy drops ready as soon as the
@@ -40,23 +44,35 @@ module koto_fill_port (
   // fill_ready is low. A beat taken just before a reset is still written.
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 16; pair++) begin
-      write_pair[pair] <= transfer & (even_pair[3:1] == 3'(pair >> 1));
+      beat_pair[pair] <= transfer & (even_pair[3:1] == 3'(pair >> 1));
     end
-    write_row <= fill_addr[10:3];
+    beat_row  <= fill_addr[10:3];
     beat_data <= fill_data;
     beat_swap <= swap;
   end
 
-  // Write data, one copy for the even pairs and one for the odd pairs
-  // Every pair takes its write data from here, one cycle after the input
-  // register, in place of a copy in each command register.
+  // Transport register beside the arbiter
+  // The input register stands at the west pins and the arbiter at the
+  // crossbar column. The crossing and the arbiter's grant and pop logic do
+  // not fit one cycle together, so the pair writes cross the field in a
+  // cycle of their own, and the write data keeps step with them.
   always_ff @(posedge clk) begin
-    if (beat_swap) begin
-      write_data_even <= beat_data[255:128];
-      write_data_odd  <= beat_data[127:0];
+    write_pair <= beat_pair;
+    write_row  <= beat_row;
+    moved_data <= beat_data;
+    moved_swap <= beat_swap;
+  end
+
+  // Write data, one copy for the even pairs and one for the odd pairs
+  // Every pair takes its write data from here, one cycle after the
+  // transport register, in place of a copy in each command register.
+  always_ff @(posedge clk) begin
+    if (moved_swap) begin
+      write_data_even <= moved_data[255:128];
+      write_data_odd  <= moved_data[127:0];
     end else begin
-      write_data_even <= beat_data[127:0];
-      write_data_odd  <= beat_data[255:128];
+      write_data_even <= moved_data[127:0];
+      write_data_odd  <= moved_data[255:128];
     end
   end
 

@@ -4,15 +4,16 @@
 // ============================================================
 
 module koto_reset_control (
-  input  logic core_clk,
-  input  logic cfg_clk,
-  input  logic core_rst_in_n,
-  input  logic cfg_rst_in_n,
-  output logic core_rst_async_n,
-  output logic core_rst_sync_n,
-  output logic core_rst_n,
-  output logic cfg_rst_async_n,
-  output logic cfg_rst_n
+  input  logic       core_clk,
+  input  logic       cfg_clk,
+  input  logic       core_rst_in_n,
+  input  logic       cfg_rst_in_n,
+  output logic       core_rst_async_n,
+  output logic       core_rst_sync_n,
+  output logic       core_rst_n,
+  output logic [3:0] lane_rst_n,
+  output logic       cfg_rst_async_n,
+  output logic       cfg_rst_n
 );
 
   // Core reset copies
@@ -41,12 +42,18 @@ module koto_reset_control (
     .q   (cfg_rst_n)
   );
 
-  // Core logic and lane reset
+  // Core logic reset
   // The synchronizer output drives only fill_ready and this register, which
-  // carries the wide fan-out. Each lane registers it once more and leaves
-  // reset no earlier than the request queues.
+  // carries the wide fan-out.
   always_ff @(posedge core_clk) begin
     core_rst_n <= core_rst_sync_n;
+  end
+
+  // One copy a lane, beside its west pins
+  // The top's own reset register stands at the west edge and cannot reach
+  // the lanes in the cycle that their input budget leaves.
+  always_ff @(posedge core_clk) begin
+    lane_rst_n <= {4{core_rst_n}};
   end
 
 endmodule
