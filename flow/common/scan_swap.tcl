@@ -38,12 +38,10 @@ set plain {}
 set kept  0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} $master]} {
-    continue
-  }
-  if {[dict exists $keep [string map {\\ {}} [$inst getName]]]} {
+  set name   [string map {\\ {}} [$inst getName]]
+  if {[dict exists $keep $name]} {
     incr kept
-  } else {
+  } elseif {[regexp {^DFFHQNx[123]_ASAP7_75t_(R|L|SL)$} $master]} {
     lappend plain [list [$inst getName] $inst $master]
   }
 }
