@@ -23,6 +23,8 @@ include tools/tools.mk
 -include tb/tb.mk
 -include flow/flow.mk
 -include flow/koto_crd/top.mk
+-include flow/flat.mk
+-include flow/targets.mk
 -include flow/ci.mk
 
 # ------------------------------------------------------------
@@ -87,19 +89,43 @@ ci:
 # ------------------------------------------------------------
 # Whole sign-off of every level, from the RTL to GDS
 # ------------------------------------------------------------
-# The lane goes first, since the top's run needs its verdict. The project's
-# own reports that exist so far follow: the launch window and clock
-# insertion of the lane and the top at SS and FF, written by the layout
-# stages. Flat timing across the levels, the scan shift simulation and the
-# summed static IR drop are not written yet and stand in signoff/pending.
+# The lane goes first, since the top's run needs its verdict and its
+# power. The project's own checks follow: flat timing across the levels
+# with the launch window, insertion and skew, the scan shift simulation,
+# the summed static IR drop, the SLVT share and the partitions. Every step
+# runs, and the last line counts them.
+SIGNOFF_STEPS := signoff-lane signoff-top flat-timing scan-shift ir-sum vt-share partition-report
+
+.PHONY: signoff-lane signoff-top
+
+# Only SIGNOFF PASS passes: an open verdict, with every miss pending, fails
+# the step all the same.
+define whole_signoff
+	@mkdir -p $(BUILD)/signoff
+	-signoff run signoff/$(1).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1
+	@grep -v "^PASS\|^N/A" $(BUILD)/signoff/$(1).log
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$(1).log
+endef
+
+signoff-lane: lane-views
+	$(call whole_signoff,koto_lane)
+
+signoff-top: top-final
+	$(call whole_signoff,koto_crd)
+
 signoff: lane-views top-final
-	-signoff run signoff/koto_lane.toml -j $(NUM_CORES) --out $(BUILD)/signoff/koto_lane
-	-signoff run signoff/koto_crd.toml -j $(NUM_CORES) --out $(BUILD)/signoff/koto_crd
-	cat $(BUILD)/koto_lane/final/launch_window_slow.txt $(BUILD)/koto_lane/final/launch_window_fast.txt
-	cat $(BUILD)/koto_lane/final/clocks_slow.txt $(BUILD)/koto_lane/final/clocks_fast.txt
-	cat $(BUILD)/koto_crd/final/clocks_slow.txt $(BUILD)/koto_crd/final/clocks_fast.txt
-	$(PYTHON) -c "import json, sys; verdicts = [json.load(open(f))['verdict'] for f in sys.argv[1:]]; print(verdicts); sys.exit(any(v != 'PASS' for v in verdicts))" \
-	  $(BUILD)/signoff/koto_lane/report.json $(BUILD)/signoff/koto_crd/report.json
+	@mkdir -p $(BUILD)/signoff/logs
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/logs/$$step.log 2>&1; then \
+	    echo "$$step: pass"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$step: FAIL, last lines of $(BUILD)/signoff/logs/$$step.log:"; \
+	    tail -15 $(BUILD)/signoff/logs/$$step.log | sed 's/^/    /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------
 # Layout picture of the routed top for the README
