@@ -258,19 +258,12 @@ module koto_crd (
     );
   end
 
-  // Lanes
-  // Each lane takes its core_clk, tx_clk and scan_clk pins from the top's
-  // selected core clock, so that in the shift mode scan_clk reaches the
-  // lanes along the same branches as core_clk and every flop of both levels
-  // lines up as in the functional mode. The lane's own clock muxes then
-  // pass that clock in either mode.
-
   // Lane 0
   koto_lane u_lane0 (
-    .core_clk         (muxed_core_clk),
-    .tx_clk           (muxed_core_clk),
+    .core_clk         (core_clk),
+    .tx_clk           (core_clk),
     .ret_clk          (lane0_ret_clk),
-    .scan_clk         (muxed_core_clk),
+    .scan_clk         (scan_clk),
     .rst_n            (lane_rst_n[0]),
     .ret_rst_n        (lane0_ret_rst_n),
     .req_valid        (req_valid[0]),
@@ -302,10 +295,10 @@ module koto_crd (
 
   // Lane 1
   koto_lane u_lane1 (
-    .core_clk         (muxed_core_clk),
-    .tx_clk           (muxed_core_clk),
+    .core_clk         (core_clk),
+    .tx_clk           (core_clk),
     .ret_clk          (lane1_ret_clk),
-    .scan_clk         (muxed_core_clk),
+    .scan_clk         (scan_clk),
     .rst_n            (lane_rst_n[1]),
     .ret_rst_n        (lane1_ret_rst_n),
     .req_valid        (req_valid[1]),
@@ -337,10 +330,10 @@ module koto_crd (
 
   // Lane 2
   koto_lane u_lane2 (
-    .core_clk         (muxed_core_clk),
-    .tx_clk           (muxed_core_clk),
+    .core_clk         (core_clk),
+    .tx_clk           (core_clk),
     .ret_clk          (lane2_ret_clk),
-    .scan_clk         (muxed_core_clk),
+    .scan_clk         (scan_clk),
     .rst_n            (lane_rst_n[2]),
     .ret_rst_n        (lane2_ret_rst_n),
     .req_valid        (req_valid[2]),
@@ -372,10 +365,10 @@ module koto_crd (
 
   // Lane 3
   koto_lane u_lane3 (
-    .core_clk         (muxed_core_clk),
-    .tx_clk           (muxed_core_clk),
+    .core_clk         (core_clk),
+    .tx_clk           (core_clk),
     .ret_clk          (lane3_ret_clk),
-    .scan_clk         (muxed_core_clk),
+    .scan_clk         (scan_clk),
     .rst_n            (lane_rst_n[3]),
     .ret_rst_n        (lane3_ret_rst_n),
     .req_valid        (req_valid[3]),
