@@ -35,11 +35,12 @@ RTL_LANE   := $(sort $(wildcard rtl/lane/*.sv))
 RTL_TOP    := $(sort $(wildcard rtl/top/*.sv))
 RTL_ALL    := $(RTL_COMMON) $(RTL_LANE) $(RTL_TOP)
 KIT_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-MULTITOP \
-	  --top-module koto_crd $(RTL_ALL) sim/fakeram_256x64.v
+	  --top-module koto_crd $(RTL_ALL) sim/fakeram_256x64.v $(KIT_CELLS)
 
 # ------------------------------------------------------------
 # Sign-off: early checks, CI subset and the whole run

@@ -16,6 +16,7 @@ BENCH_RTL     = rtl/common/koto_pkg.sv \
                 $(sort $(wildcard rtl/top/*.sv)) \
                 sim/fakeram_256x64.v
 BENCH_CELLS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 BENCH_SOURCES = tb/koto_bench_pkg.sv tb/koto_lane_receiver.sv tb/koto_crd_tb.sv
 BENCH_CASES   = $(wildcard tests/cases/*.hex)
