@@ -91,6 +91,7 @@ module koto_crd (
   logic               cfg_rst_sync_n;
 
   logic [15:0]        fill_write;
+  logic [15:0]        fill_hit;
   logic [7:0]         fill_row;
   logic [127:0]       write_data_even;
   logic [127:0]       write_data_odd;
@@ -196,6 +197,7 @@ module koto_crd (
     .fill_addr       (fill_addr),
     .fill_data       (fill_data),
     .write_pair      (fill_write),
+    .hit_pair        (fill_hit),
     .write_row       (fill_row),
     .write_data_even (write_data_even),
     .write_data_odd  (write_data_odd)
@@ -219,7 +221,7 @@ module koto_crd (
   koto_bank_arbiter u_arbiter (
     .clk          (muxed_core_clk),
     .rst_n        (core_logic_rst_n),
-    .fill_hit     (fill_write),
+    .fill_hit     (fill_hit),
     .head_request (head_request),
     .lane_grant   (lane_grant),
     .pop          (pop)

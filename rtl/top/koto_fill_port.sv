@@ -12,6 +12,7 @@ module koto_fill_port (
   input  logic [10:0]  fill_addr,
   input  logic [255:0] fill_data,
   output logic [15:0]  write_pair,
+  output logic [15:0]  hit_pair,
   output logic [7:0]   write_row,
   output logic [127:0] write_data_even,
   output logic [127:0] write_data_odd
@@ -61,6 +62,14 @@ module koto_fill_port (
     write_row  <= beat_row;
     moved_data <= beat_data;
     moved_swap <= beat_swap;
+  end
+
+  // Copy of the pair writes for the arbiter alone
+  // write_pair fans out to all 16 banks across the field, so the arbiter's
+  // fill mask, which leads its grant and the queues' pop, takes a register
+  // of its own that stands beside it.
+  always_ff @(posedge clk) begin
+    hit_pair <= beat_pair;
   end
 
   // Write data, one copy for the even pairs and one for the odd pairs
