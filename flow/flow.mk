@@ -30,7 +30,7 @@ $(LANE)/synth.sha: FORCE
 # Floorplan
 # ------------------------------------------------------------
 LANE_FLOORPLAN_INPUTS = flow/koto_lane/config.mk flow/koto_lane/floorplan.py flow/koto_lane/pdn.tcl \
-                        flow/koto_lane/post_floorplan.tcl flow/common/scan_swap.tcl
+                        flow/koto_lane/post_floorplan.tcl flow/common/scan_swap.tcl flow/common/clock_cells.tcl
 
 FLOORPLAN_PREPARE_koto_lane = $(PYTHON) flow/koto_lane/floorplan.py --netlist $(LANE)/synth/koto_lane.v \
                               $(addprefix --lef ,$(CELL_LEFS)) --out $(LANE)/floorplan

@@ -5,3 +5,4 @@
 
 source $::env(SCAN_KEEP_FILE)
 source $::env(KOTO_ROOT)/flow/common/scan_swap.tcl
+source $::env(KOTO_ROOT)/flow/common/clock_cells.tcl

@@ -17,8 +17,9 @@ set port_master   [$db findMaster BUFx6f_ASAP7_75t_SL]
 set scan_master   [$db findMaster BUFx2_ASAP7_75t_SL]
 
 # Delay chain in place of the launch register's clock-to-output and the
-# inverter behind it. Three stages centre the window at both corners.
-set forward_chain {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+# inverter behind it. Two stages centre the window at both corners: with
+# three, the window lay at -41.2 to +1.8 ps at SS and -26.7 to +2.8 ps at FF.
+set forward_chain {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {

@@ -43,8 +43,13 @@ foreach {mux count} $scan_delays {
     $stage setDoNotTouch 1
     set source $net
   }
+  # The mux cells are kept from repair, so they are let go for the move
   foreach iterm $loads {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $source
+    $inst setDoNotTouch $kept
   }
 }
