@@ -172,7 +172,10 @@ covers it.
 ===============
 
 The changes below depart from the plan. Each was worked through against
-the case that it could break, and is listed with its cover.
+the case that it could break, and is listed with its cover. L5 to L10
+were also read as a list of changes in a second review, which had only
+the requirements and the plan. Its findings are given in the rows they
+concern.
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +221,77 @@ the case that it could break, and is listed with its cover.
      - +test=workload with fill at one beat in four and all lanes reading,
        98.7% for the lowest lane
    * - L5
-     - The east ports of the top stand on the lanes' own pins, with no top
-       wire or buffer.
+     - The east ports of the top stood on the lanes' own pins, with no top
+       wire or buffer, and sign-off asks for a buffer at every port that
+       switches.
      - high
-     - None yet. The plan puts the lanes' east sides on the die edge. A
-       buffer at each port needs the lanes inset from the edge.
-     - Sign-off parasitics and port-buffer checks, failing (pending)
+     - The lanes move 16.4 um west of the die edge. Each east port stands
+       on the edge at its lane pin's height and layer, with one BUFx4 (RVT)
+       2 um inside the edge, the same cell for every stream bit and fwd_clk
+       of a lane. The strip's rows are longer than 14 um, since the flow
+       gives shorter rows beside a macro no tap cells. The second review
+       found the strip far wider than its buffers need (6.4% of the die,
+       low), and that the fwd_clk port now carries the buffer's delay
+       against the 640 ps insertion limit (medium).
+     - Sign-off port-buffer and parasitics checks at the top; the
+       insertion report, which measures each laneN_fwd_clk port
+   * - L6
+     - From the fill input register at the west pins, across the field,
+       through the arbiter's fill mask, grant and the queues' pop into the
+       queue registers missed setup in one cycle (top-signoff-1).
+     - high
+     - A transport register beside the arbiter takes the pair writes and
+       row at t+1, the bank command loads at t+2 and the SRAM writes at
+       t+3, with the write data one stage later to match. The second
+       review asked whether a beat taken just before core_rst_n falls is
+       still written. The synchronous reset copy asserts through two
+       flops and the logic reset register, so the bank command registers
+       see the reset at t+4 at the earliest, after the write's command
+       has loaded at t+2.
+     - +test=reset_core and +test=conflict; routed top timing
+   * - L7
+     - The cfg-to-core copies of the lane configuration, at the west edge,
+       and the lanes' cfg pins at the east edge are a die apart, and the
+       copy path missed setup in one cycle.
+     - medium
+     - A second core_clk register takes the copies across the die in a
+       cycle of their own. A register write reaches the lanes three to
+       five core_clk cycles after s_axi_bvalid rises, and every field
+       moves through the same stages, so their order holds.
+     - +test=restart and +test=reset_cfg, with the stop bounds raised by
+       one cycle
+   * - L8
+     - The top's logic reset register at the west edge could not reach the
+       lanes' rst_n pins in the cycle that the lanes' input budget leaves.
+     - medium
+     - One register a lane, beside the lane's pins, drives its rst_n. The
+       lanes leave reset two cycles after the top's logic, which the plan
+       allows (no earlier than the top).
+     - +test=reset_core and +test=powerup
+   * - L9
+     - In the shift mode, scan_clk reached the top's clock muxes and the
+       lanes over one unbuffered net (949 ps of slew), so the top's flops
+       and the lanes' were hundreds of ps apart, and hold repair for that
+       mode padded the fill inputs and the cfg-to-core copies until their
+       functional setup failed.
+     - high
+     - scan_clk gets a branch to the lanes' scan_clk pins built like the
+       core_clk branches, and a buffer of its own at the port for the two
+       top muxes. The cfg_clk delay buffers stand below the cfg mux, so
+       both modes see them, and the lane branches and the top register
+       tree are centred on one mean arrival. Driving the lanes' clock pins
+       from the top's mux output was tried first and dropped, because the
+       mux and the buffers ahead of it put the lanes' pins 311 ps from the
+       port, over the top's 250 ps share. The second review noted that the
+       fill inputs' shift-mode hold changes only by the sharper scan_clk
+       edge at the mux, so their functional setup is checked again after
+       repair.
+     - Routed top timing in both modes; the scan shift simulation
+   * - L10
+     - The synchronizer flops listed to stay plain were matched by names
+       with escaped bus brackets against names without, so the lane's
+       eight credit synchronizer flops were swapped and chained.
+     - medium
+     - Names are compared without escapes, and the scan swap stops if a
+       listed flop is not found.
+     - The scan chain trace, which fails on a synchronizer flop in a chain

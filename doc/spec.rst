@@ -483,32 +483,50 @@ clock is gated by its chip enable.
 7.1 Outline and placement
 -------------------------
 
-The die is a rectangle. The four lanes are stacked along the east edge
-with their east sides on the die edge and channels of 5 um between them.
+The die is a rectangle. The four lanes are stacked along the east edge,
+16.4 um inside the die edge, with channels of 5 um between them. The strip
+between the lanes and the die edge holds one buffer for each east port.
 The SRAM field lies west of the lanes, with the crossbar column between
 them, and the configuration logic lies at the west edge. Data thus flows
 from west to east, from the fill port through the banks and the crossbar
-into the lanes and out. The sizes below are estimates from the planned
-cell counts at 72% utilization. The first synthesis replaces them, and
-the outline becomes a target at RTL freeze.
+into the lanes and out.
 
-===========================  =======================  ============================================
-Item                         Estimate                 Basis
-===========================  =======================  ============================================
-lane                         96 x 96 um               66,000 cells at 72%, about 9,000 um2
-lane with decoder fallback   about 107 x 107 um       2,500 um2 more a lane
-lane stack                   about 400 um high        four lanes and three 5 um channels
-SRAM field                   about 100 x 350 um       four columns of eight 16.72 x 42 um macros
-crossbar column              20 um wide               full die height
-die                          about 235 x 410 um       sum of the above and the west logic
-===========================  =======================  ============================================
+The outline is frozen with the RTL. It is derived from the synthesized
+lane at 72% utilization, and the top is sized around the lane stack and
+the SRAM field. The figures below are those of the frozen RTL.
+
+===========================  ===================  =========================================================
+Item                         Size                 Derivation
+===========================  ===================  =========================================================
+lane cells                   5,603.0 um2          5,102.9 um2 synthesized (36,790 cells) and 500.1 um2 for
+                                                  the scan flops and their ties
+lane core                    88.24 x 88.29 um     5,603.0 um2 at 72% is 7,782 um2, a square of whole sites
+                                                  and rows (71.9% as built)
+lane                         90.40 x 90.45 um     core and a 1.08 um margin on each side
+lane stack                   376.9 um high        four lanes at a 95.47 um pitch, which leaves 5.0 um
+                                                  channels
+SRAM field                   about 104 x 377 um   four columns of eight 16.72 x 42 um macros, pin channels
+                                                  of 16 um, back gap of 4.32 um
+crossbar column              40 um wide           full core height, with the arbiter and queues at
+                                                  mid-height
+port strip                   16.4 um wide         one buffer column; rows longer than 14 um get tap cells
+die                          273.13 x 381.24 um   20 um west strip, the field, the crossbar column, a lane
+                                                  and the port strip across; the stack and 2.16 um margins
+                                                  up
+===========================  ===================  =========================================================
+
+The plan's first estimate was 96 x 96 um a lane and a die of about
+235 x 410 um, from 66,000 cells a lane. The lane synthesizes to 36,790
+cells at NUM_DECODERS = 8, so the lane is smaller and the die is set by the
+lane stack in height and by the field and the port strip in width.
 
 Each lane's east edge carries out_*, fwd_clk, credit, ret_clk and
 ret_rst_n. tx_clk enters on the south edge, 3 um from the east corner at
-the foot of the launch column, because the east edge lies on the die edge
-and the top reaches the pin only through the channel below the lane. Its west edge
-carries req_*, rd_*, cfg_*, stat_*, rst_n, core_clk and scan_*. The top's
-fill, AXI4-Lite, clock, reset and scan ports are on the west edge.
+the foot of the launch column, through the channel below the lane. Its
+west edge carries req_*, rd_*, cfg_*, stat_*, rst_n, core_clk and scan_*.
+The top's fill, AXI4-Lite, clock, reset and scan ports are on the west
+edge, and its east ports stand on the die edge opposite the lane pins they
+serve.
 
 7.2 SRAM field and crossbar column
 ----------------------------------

@@ -54,17 +54,21 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 # ------------------------------------------------------------
 def read_lefs(paths):
     """{macro: (width, height, class)} in um."""
-    macros, name, kind = {}, None, ""
+    # A macro is taken at its END, since CLASS may follow SIZE
+    macros, name, kind, size = {}, None, "", None
     for path in paths:
         for line in Path(path).read_text(errors="replace").splitlines():
             words = line.replace(";", " ").split()
             if words[:1] == ["MACRO"]:
-                name, kind = words[1], ""
+                name, kind, size = words[1], "", None
             elif name and words[:1] == ["CLASS"]:
                 kind = " ".join(words[1:])
             elif name and words[:1] == ["SIZE"]:
-                macros[name] = (float(words[1]), float(words[3]), kind)
+                size = (float(words[1]), float(words[3]))
             elif name and words[:2] == ["END", name]:
+                if size is None:
+                    sys.exit(f"check_floorplan: macro {name} in {path} has no SIZE")
+                macros[name] = (*size, kind)
                 name = None
     return macros
 

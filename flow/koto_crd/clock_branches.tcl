@@ -73,22 +73,41 @@ foreach {key value} [read $file] {
   dict set lane_clocks $key $value
 }
 close $file
-set lane_core_insertion   [expr {([dict get $lane_clocks core_insertion_min_ps] + [dict get $lane_clocks core_insertion_max_ps]) / 2}]
+set ::lane_core_insertion  [expr {([dict get $lane_clocks core_insertion_min_ps] + [dict get $lane_clocks core_insertion_max_ps]) / 2}]
 set lane_launch_insertion [expr {([dict get $lane_clocks launch_insertion_min_ps] + [dict get $lane_clocks launch_insertion_max_ps]) / 2}]
 
 # ------------------------------------------------------------
 # Lane branches
 # ------------------------------------------------------------
-# Two branches leave the core_clk port, one for the lanes' core_clk pins
-# and one for their tx_clk pins. Each runs as a trunk to the middle of the
-# lane stack and splits there into a buffer at each lane's pin. The tx_clk
-# pin lies on the lane's south edge by its east corner, and its buffer
-# stands at the west end of the channel below the lane.
-proc port_y {name} {
+# Three branches leave the ports: from core_clk one for the lanes' core_clk
+# pins and one for their tx_clk pins, and from scan_clk one for their
+# scan_clk pins, which the lanes' own muxes select in the shift mode. Each
+# runs as a trunk to the middle of the lane stack and splits there into a
+# buffer at each lane's pin. The tx_clk pin lies on the lane's south edge
+# by its east corner, and its buffer stands at the west end of the channel
+# below the lane.
+proc port_location {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
-  return [expr {[$box yCenter] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list 4.0 [expr {[$box yCenter] / double($dbu)}]]
 }
-set port_y   [port_y core_clk]
+
+# The clock muxes' output nets, which root the register trees
+proc mux_output {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $name/* [$inst getName]] && ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  utl::error FLW 922 "no clock mux output in $name"
+}
+set core_root [mux_output u_core_clock_mux]
+set cfg_root  [mux_output u_cfg_clock_mux]
+
 set lane_x   1e30
 set lane_y0  1e30
 set lane_y1 -1e30
@@ -108,27 +127,27 @@ set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 # their core_clk pins, so the branch is kept to five stages.
 set lower_y [expr {($lane_y0 + $middle) / 2}]
 set upper_y [expr {($middle + $lane_y1) / 2}]
-set stages [list \
-  split_lower {0 1}     $trunk_x $lower_y \
-  split_upper {2 3}     $trunk_x $upper_y \
-  trunk       {0 1 2 3} $trunk_x $middle \
-  root        {0 1 2 3} 4.0 $port_y]
 
 set leaves [dict create]
-foreach {branch pin} {core core_clk tx tx_clk} {
+foreach {branch pin port} {core core_clk core_clk tx tx_clk core_clk scan scan_clk scan_clk} {
   set heads [dict create]
   foreach lane {0 1 2 3} {
     set inst [$block findInst u_lane$lane]
-    if {$branch eq "core"} {
-      set y [expr {[[[$inst findITerm core_clk] getBBox] yCenter] / double($dbu)}]
-    } else {
+    if {$branch eq "tx"} {
       set y [expr {max([[$inst getBBox] yMin] / double($dbu) - 2.5, $core_y0 + 0.3)}]
+    } else {
+      set y [expr {[[[$inst findITerm $pin] getBBox] yCenter] / double($dbu)}]
     }
     set leaf [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins u_lane$lane/$pin] \
       -location [location $leaf_x $y] -buffer_name lane${lane}_${branch}_leaf -net_name lane${lane}_${branch}_clock]
     dict set leaves $lane $branch [list [get_full_name $leaf] $y]
     dict set heads $lane [get_full_name $leaf]
   }
+  set stages [list \
+    split_lower {0 1}     $trunk_x $lower_y \
+    split_upper {2 3}     $trunk_x $upper_y \
+    trunk       {0 1 2 3} $trunk_x $middle \
+    root        {0 1 2 3} {*}[port_location $port]]
   foreach {stage lanes x y} $stages {
     set names {}
     foreach lane $lanes {
@@ -151,13 +170,39 @@ foreach {branch pin} {core core_clk tx tx_clk} {
     set_net_routing -layers M6-M7 [get_nets -of_objects [get_pins -of_objects [get_cells lane_${branch}_${stage}*] -filter "direction == output"]]
   }
 }
+
+# The two clock muxes take scan_clk from a buffer of their own at the
+# port, which keeps its edge sharp and equal at both
+set mux_pins {}
+set muxes {}
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+  set name [[$iterm getInst] getName]
+  if {[regexp {^(u_(core|cfg)_clock_mux)/} $name -> mux]} {
+    lappend mux_pins [get_pins $name/[[$iterm getMTerm] getName]]
+    lappend muxes $mux
+  }
+}
+if {[llength [lsort -unique $muxes]] != 2} {
+  utl::error FLW 923 "scan_clk reaches the clock muxes [lsort -unique $muxes], not both"
+}
+
+# The mux cells are kept from repair, so they are let go for the move
+set mux_insts [lmap pin $mux_pins { $block findInst [get_name [get_cells -of_objects $pin]] }]
+foreach inst $mux_insts {
+  $inst setDoNotTouch 0
+}
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $mux_pins -location [location {*}[port_location scan_clk]] \
+  -buffer_name scan_clock_muxes -net_name scan_clock_muxes
+foreach inst $mux_insts {
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # The launch flops lie closer to the tx_clk pin than the other flops to the
 # core_clk pin, so each tx_clk pin is held back by that difference, with
 # delay buffers ahead of its leaf.
 set step_cell BUFx4_ASAP7_75t_R
-set want [expr {$lane_core_insertion - $lane_launch_insertion}]
+set want [expr {$::lane_core_insertion - $lane_launch_insertion}]
 foreach lane {0 1 2 3} {
   lassign [dict get $leaves $lane tx] leaf y
   for {set step 0} {$step < 12} {incr step} {
@@ -174,47 +219,113 @@ foreach lane {0 1 2 3} {
 }
 
 # ------------------------------------------------------------
-# Top register tree behind the lanes
+# Lanes against the top register tree
 # ------------------------------------------------------------
-# The lanes' input registers sit right at their pins, so their flops are
-# kept at least 60 ps ahead of the top's, which spares hold buffers on
-# every read data bit. The register tree is held back at the port by
-# delay buffers until that stands.
-set lane_flops 0.0
-foreach lane {0 1 2 3} {
-  set lane_flops [expr {max($lane_flops, [get_property [get_pins u_lane$lane/core_clk] arrival_max_rise] + $lane_core_insertion)}]
-}
-set roots {}
-foreach pin [get_pins -of_objects [get_nets core_clk] -filter "direction == input"] {
-  if {![string match lane_* [get_full_name $pin]]} {
-    lappend roots $pin
+# The lanes' flops and the top's are centred on one arrival, which keeps
+# the skew across the levels to the spread inside each. Whichever side is
+# early is held back by delay buffers at its root, the lane branches
+# together at the core_clk port or the register tree below the mux.
+proc lane_flops_mean {} {
+  set total 0.0
+  foreach lane {0 1 2 3} {
+    set total [expr {$total + [get_property [get_pins u_lane$lane/core_clk] arrival_max_rise] + $::lane_core_insertion}]
   }
+  return [expr {$total / 4}]
 }
+
+proc root_loads {net lanes} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([string match lane_* [[$iterm getInst] getName]] == $lanes)} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+set step_ps 30.0
 for {set step 0} {$step < 8} {incr step} {
-  if {[mean_arrival [top_flops core_clk]] > $lane_flops + 60.0} {
+  set gap [expr {[mean_arrival [top_flops core_clk]] - [lane_flops_mean]}]
+  if {abs($gap) < $step_ps / 2} {
     break
   }
-  set head [insert_buffer -buffer_cell $step_cell -load_pins $roots -location [location 4.0 $port_y] \
-    -buffer_name core_clock_delay -net_name core_clock_delay]
-  set roots [get_pins [get_full_name $head]/A]
+  if {$gap > 0} {
+    set pins [root_loads [[$block findBTerm core_clk] getNet] 1]
+    set name lane_clock_delay
+  } else {
+    set pins [root_loads $core_root 0]
+    set name core_clock_delay
+  }
+  insert_buffer -buffer_cell $step_cell -load_pins $pins -location [location {*}[port_location core_clk]] \
+    -buffer_name $name -net_name $name
   estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------
+# Crossbar output registers against the bank output registers
+# ------------------------------------------------------------
+# The crossbar's data registers sit behind a clock gate of their own, and
+# the tree clocks them about 70 ps ahead of the bank output registers that
+# they capture from across the field. Each crossbar gate is held back by
+# delay buffers at its clock input until its registers are clocked with
+# the bank output registers. Their own output runs a few um into the
+# lanes' input budget, which has the room.
+proc clock_pins_of {pattern} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
+    if {[string match $pattern [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 924 "no registers match $pattern"
+  }
+  return $pins
+}
+proc cell_location {cell} {
+  set name [get_full_name $cell]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $name} {
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      lassign [$inst getLocation] x y
+      return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  utl::error FLW 926 "no cell $name in the database"
+}
+set bank_mean [mean_arrival [clock_pins_of {g_bank*/out_data*}]]
+foreach lane {0 1 2 3} {
+  set gate  [get_cells "g_crossbar\\\[$lane\\\].u_crossbar/u_data_gate/u_icg"]
+  set flops [clock_pins_of "g_crossbar?$lane?.u_crossbar/rd_data*"]
+  for {set step 0} {$step < 4} {incr step} {
+    if {[mean_arrival $flops] > $bank_mean - $step_ps / 2} {
+      break
+    }
+    set gate_pin [get_pins [get_full_name $gate]/CLK]
+    insert_buffer -buffer_cell $step_cell -load_pins $gate_pin -location [location {*}[cell_location $gate]] \
+      -buffer_name crossbar${lane}_clock_delay -net_name crossbar${lane}_clock_delay
+    estimate_parasitics -placement
+  }
+  utl::info FLW 925 [format "crossbar %d: data registers %.1f ps, bank output registers %.1f ps, %d delay buffers" \
+    $lane [mean_arrival $flops] $bank_mean $step]
 }
 
 # ------------------------------------------------------------
 # cfg_clk against core_clk
 # ------------------------------------------------------------
 # Every path between the two clocks is timed, so the cfg_clk tree, which is
-# far smaller, is held back at its port to the mean of the core_clk flops.
+# far smaller, is held back below its mux to the mean of the core_clk
+# flops. In the shift mode both muxes pass scan_clk from one buffer, so
+# the two trees line up in both modes.
 set core_mean [mean_arrival [top_flops core_clk]]
-set cfg_y [port_y cfg_clk]
 for {set step 0} {$step < 20} {incr step} {
   set cfg_mean [mean_arrival [top_flops cfg_clk]]
-  if {$cfg_mean > $core_mean - 12.0} {
+  if {$cfg_mean > $core_mean - $step_ps / 2} {
     break
   }
-  insert_buffer -buffer_cell $step_cell -net [get_nets cfg_clk] -location [location 4.0 $cfg_y] \
+  insert_buffer -buffer_cell $step_cell -load_pins [root_loads $cfg_root 0] -location [location {*}[port_location cfg_clk]] \
     -buffer_name cfg_clock_delay -net_name cfg_clock_delay
   estimate_parasitics -placement
 }
-utl::info FLW 921 [format "core_clk flops %.1f ps, cfg_clk flops %.1f ps, lane flops from %.1f ps" $core_mean \
-  [mean_arrival [top_flops cfg_clk]] [expr {[get_property [get_pins u_lane0/core_clk] arrival_max_rise] + $lane_core_insertion}]]
+utl::info FLW 921 [format "core_clk flops %.1f ps, cfg_clk flops %.1f ps, lane flops %.1f ps" $core_mean \
+  [mean_arrival [top_flops cfg_clk]] [lane_flops_mean]]

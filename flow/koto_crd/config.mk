@@ -59,7 +59,7 @@ export MACRO_PLACE_HALO = 0 0
 # The top's logic sits in channels far larger than it needs, so the
 # density only bounds local crowding. The top's own eight scan chains are
 # stitched once global placement stands.
-export POST_GLOBAL_PLACE_TCL = $(KOTO_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(KOTO_ROOT)/flow/koto_crd/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(KOTO_ROOT)/flow/koto_crd/place_repair.tcl
 export SCAN_CHAINS           = 8
 export PLACE_DENSITY         = 0.40

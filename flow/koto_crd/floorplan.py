@@ -19,6 +19,8 @@ ROW_HEIGHT      = 0.270
 SRAM_Y_GRID     = 2.160
 
 # Margins and channels (um)
+# The east strip holds the lanes' port buffers. Its rows stay longer than
+# 14 um, because shorter rows beside a macro get no tap cells.
 DIE_MARGIN      = 2.160
 MIN_HALO        = 2.0
 WEST_STRIP      = 20.0
@@ -26,6 +28,7 @@ PIN_CHANNEL     = 16.0
 BACK_GAP        = 4.32
 CROSSBAR_COLUMN = 40.0
 LANE_CHANNEL    = 5.0
+EAST_STRIP      = 16.416
 MIN_SRAM_GAP    = 4.32
 PIN_KEEP        = 1.5
 
@@ -116,7 +119,7 @@ def plan(lane_size, ram_size, scan_span):
         x = snap_up(x + gap, X_GRID) if index < len(COLUMN_ORIENT) - 1 else x
     field_x1 = x
     lane_x = snap_up(field_x1 + CROSSBAR_COLUMN, X_GRID)
-    die_width = round(lane_x + lane_width, 3)
+    die_width = round(lane_x + lane_width + EAST_STRIP, 3)
     die_height = round(core_y1 + DIE_MARGIN, 3)
 
     # Lanes south to north, centred on the core
@@ -210,7 +213,7 @@ def write_tcl(path, geometry):
     lines += ["", "# Crossbar column between the field and the lanes"]
     lines.append(entry("crossbar", fmt(geometry["field_x1"], core_y0, lane_x, core_y1)))
 
-    lines += ["", "# Lanes south to north, east sides on the die edge"]
+    lines += ["", "# Lanes south to north, inset from the die edge by the port strip"]
     for index, y in enumerate(geometry["lane_y"]):
         lines.append(entry(f"lane,{index}", fmt(lane_x, y)))
 
@@ -220,6 +223,10 @@ def write_tcl(path, geometry):
 
     lines += ["", "# West strip for the fill port and configuration"]
     lines.append(entry("west_strip", fmt(core_x0, core_y0, column_x[0], core_y1)))
+
+    lines += ["", "# East strip for the lanes' port buffers"]
+    lane_x1 = lane_x + geometry["lane_size"][0]
+    lines.append(entry("east_strip", fmt(lane_x1, core_y0, geometry["die"][2], core_y1)))
     lines.append("")
     open(path, "w").write("\n".join(lines))
 

@@ -8,11 +8,12 @@ source $::env(KOTO_FLOORPLAN_TCL)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# East ports on their lane pins
-# Each lane abuts the die edge, so a top port of lane N is drawn on
-# the same shape as the lane's own pin and needs no wire or buffer.
-# Its net is kept from repair for the same reason.
+# East ports opposite their lane pins
+# Each port stands on the die edge at the height and on the layer of its
+# lane pin, across the port strip, so that every port of a lane has the
+# same straight wire and one buffer.
 set die_east [lindex $::floorplan(die) 2]
+set lane_east [lindex $::floorplan(east_strip) 0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "koto_lane"} {
     continue
@@ -25,29 +26,25 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    set ports [$net getBTerms]
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach box [$mpin getGeometry] {
         set x0 [expr {$lane_x + [$box xMin] / double($units)}]
         set x1 [expr {$lane_x + [$box xMax] / double($units)}]
         set y0 [expr {$lane_y + [$box yMin] / double($units)}]
         set y1 [expr {$lane_y + [$box yMax] / double($units)}]
-        if {abs($x1 - $die_east) > 0.001} {
+        if {abs($x1 - $lane_east) > 0.001} {
           continue
         }
 
-        # A lane pin on the die edge is reached from outside the die only,
-        # so its net must join that pin to one port and nothing else.
+        # A lane pin on its east edge must join one top port and nothing else
+        set ports [$net getBTerms]
         if {[llength $ports] != 1 || [llength [$net getITerms]] != 1} {
-          utl::warn FLW 903 "[$inst getName]/[[$iterm getMTerm] getName] lies on the die edge, but its net [$net getName] does not end at a port there"
-          continue
+          utl::error FLW 903 "[$inst getName]/[[$iterm getMTerm] getName] faces the port strip, but its net [$net getName] does not end at one port"
         }
-        foreach port $ports {
-          place_pin -pin_name [$port getName] -layer [[$box getTechLayer] getName] \
-            -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-        }
-        set_dont_touch [get_nets [$net getName]]
+        set width [expr {$x1 - $x0}]
+        place_pin -pin_name [[lindex $ports 0] getName] -layer [[$box getTechLayer] getName] \
+          -location [list [expr {$die_east - $width / 2}] [expr {($y0 + $y1) / 2}]] \
+          -pin_size [list $width [expr {$y1 - $y0}]]
       }
     }
   }

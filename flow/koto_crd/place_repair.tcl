@@ -7,11 +7,19 @@
 # as chains that wander between their load clusters, and setup repair
 # keeps most of them. They are taken out and the nets buffered afresh on
 # the legal placement, before the setup repair. Port buffers stay.
+# The east port buffers stay kept from repair throughout.
 set_dont_use $::env(DONT_USE_CELLS)
-set port_buffers [get_cells -quiet {input* output*}]
-set_dont_touch $port_buffers
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(input|output)} [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend port_buffers $inst
+  }
+}
 remove_buffers
-unset_dont_touch $port_buffers
+foreach inst $port_buffers {
+  $inst setDoNotTouch 0
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -111,39 +111,62 @@ dict for {unit entry} $worst {
 }
 
 # ------------------------------------------------------------
-# East ports on their lane pins
+# East ports and their buffers
 # ------------------------------------------------------------
-# Every lane pin on the die edge must share its net with one port, drawn
-# on the same shape, and with nothing else.
+# Every lane pin on the lane's east edge must reach one port on the die
+# edge, at its own height and layer, through one BUFx4_ASAP7_75t_R and
+# nothing else.
 set die_east [[$block getDieArea] xMax]
 set report [open $out/east_ports.txt w]
 set matched 0
 set apart 0
+proc other_end {net iterm} {
+  foreach other [$net getITerms] {
+    if {$other ne $iterm} {
+      return $other
+    }
+  }
+  return ""
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "koto_lane"} {
     continue
   }
+  set lane_east [[$inst getBBox] xMax]
   foreach iterm [$inst getITerms] {
     set lane_box [$iterm getBBox]
-    if {[$iterm isSpecial] || [$lane_box xMax] != $die_east} {
+    if {[$iterm isSpecial] || [$lane_box xMax] != $lane_east} {
       continue
     }
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    set buffer_pin [expr {$net eq "NULL" ? "" : [other_end $net $iterm]}]
+    if {$buffer_pin eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
       incr apart
-      puts $report "apart: $pin does not end at one port alone"
+      puts $report "apart: $pin does not reach one buffer alone"
       continue
     }
-    set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-    if {[$pin_box xMin] == [$lane_box xMin] && [$pin_box yMin] == [$lane_box yMin] &&
-        [$pin_box xMax] == [$lane_box xMax] && [$pin_box yMax] == [$lane_box yMax]} {
+    set buffer [$buffer_pin getInst]
+    set outer ""
+    foreach other [$buffer getITerms] {
+      if {[$other getSigType] eq "SIGNAL" && $other ne $buffer_pin} {
+        set outer [$other getNet]
+      }
+    }
+    if {[[$buffer getMaster] getName] ne "BUFx4_ASAP7_75t_R" || $outer eq "" || [llength [$outer getBTerms]] != 1 ||
+        [llength [$outer getITerms]] != 1} {
+      incr apart
+      puts $report "apart: $pin reaches [$buffer getName] ([[$buffer getMaster] getName]), not one port buffer"
+      continue
+    }
+    set pin_box [[lindex [[lindex [$outer getBTerms] 0] getBPins] 0] getBBox]
+    if {[$pin_box xMax] == $die_east && [$pin_box yMin] == [$lane_box yMin] && [$pin_box yMax] == [$lane_box yMax]} {
       incr matched
     } else {
       incr apart
-      puts $report "apart: $pin and its port differ in shape"
+      puts $report "apart: the port of $pin is not on the die edge at the lane pin's height"
     }
   }
 }
-puts $report "lane pins on the die edge with their port on the same shape: $matched, apart: $apart"
+puts $report "lane pins with one port buffer and their port on the die edge at the same height: $matched, apart: $apart"
 close $report

@@ -13,13 +13,13 @@ set_wire_rc -clock -layer M5
 # The tree builder puts the SRAMs and the lanes on a macro tree of its
 # own and waits for the lanes' insertion, which leaves the top's flops
 # far past their budget. Each SRAM clock pin is taken off its chip-enable
-# gate and each lane clock pin off the port, and all are joined again once
-# the register tree stands.
+# gate and each lane clock pin off the core clock mux, and all are joined
+# again once the register tree stands.
 set ::held_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   switch [[$inst getMaster] getName] {
     fakeram_256x64 { set pins {clk} }
-    koto_lane      { set pins {core_clk tx_clk} }
+    koto_lane      { set pins {core_clk tx_clk scan_clk} }
     default        { continue }
   }
   foreach pin $pins {

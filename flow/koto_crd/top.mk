@@ -35,7 +35,7 @@ $(TOP)/synth.sha: $(LANE)/views.done FORCE
 # lists the synchronizer flops that the scan swap leaves alone.
 TOP_FLOORPLAN_INPUTS = flow/koto_crd/config.mk flow/koto_crd/floorplan.py flow/koto_crd/io.tcl \
                        flow/koto_crd/macro_place.tcl flow/koto_crd/regions.tcl flow/koto_crd/pdn.tcl \
-                       flow/koto_crd/post_floorplan.tcl flow/koto_crd/fastroute.tcl flow/common/scan_swap.tcl
+                       flow/koto_crd/post_floorplan.tcl flow/koto_crd/fastroute.tcl flow/common/scan_swap.tcl flow/common/clock_cells.tcl
 
 FLOORPLAN_PREPARE_koto_crd = $(PYTHON) flow/koto_crd/floorplan.py --lane-lef $(LANE_LEF) --ram-lef $(RAM_LEF) \
                              --netlist $(TOP)/synth/koto_crd.v --out $(TOP)/floorplan
@@ -70,6 +70,7 @@ top-place: $(TOP)/place.done
 
 $(TOP)/place.sha: $(TOP)/floorplan.done FORCE
 	@$(STAMP) $@ $(TOP_RUN)/2_floorplan.odb flow/koto_crd/config.mk flow/common/scan_stitch.tcl flow/koto_crd/place_repair.tcl \
+	  flow/koto_crd/post_global_place.tcl flow/koto_crd/east_buffers.tcl \
 	  flow/common/place_report.tcl flow/koto_crd/place_report.tcl flow/common/libraries.tcl \
 	  flow/koto_crd/picture.tcl scripts/check_floorplan.py 'text:$(LAYOUT_VERSION)'
 
