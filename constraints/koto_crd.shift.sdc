@@ -61,6 +61,14 @@ set_output_delay {*}$scan_outside -max 1000 $test_outputs
 set_output_delay {*}$scan_outside -min 0    $test_outputs
 
 # ------------------------------------------------------------
+# Credits
+# ------------------------------------------------------------
+# The credits reach only each lane's credit capture register, which is in
+# no scan chain, so nothing that it takes in this mode is shifted out. The
+# scan shift simulation leaves the credits unknown and every chain passes.
+set_false_path -from [get_ports {lane*_credit[*]}]
+
+# ------------------------------------------------------------
 # Lane inputs from the top's logic
 # ------------------------------------------------------------
 # While scan_en is 1 every flop of a lane takes its scan input, so the

@@ -221,10 +221,13 @@ foreach lane {0 1 2 3} {
 # ------------------------------------------------------------
 # Lanes against the top register tree
 # ------------------------------------------------------------
-# The lanes' flops and the top's are centred on one arrival, which keeps
-# the skew across the levels to the spread inside each. Whichever side is
-# early is held back by delay buffers at its root, the lane branches
-# together at the core_clk port or the register tree below the mux.
+# The lanes' flops and the top's are brought toward one arrival, which
+# keeps the skew across the levels near the spread inside each. Whichever
+# side is early is held back by delay buffers at its root, the lane
+# branches together at the core_clk port or the register tree below the
+# mux. The lane branches are held back only while their pins stay within
+# the top's 250 ps share of the insertion, so that fwd_clk stays under
+# 640 ps at its port; the skew across the levels has room for the rest.
 proc lane_flops_mean {} {
   set total 0.0
   foreach lane {0 1 2 3} {
@@ -244,12 +247,20 @@ proc root_loads {net lanes} {
 }
 
 set step_ps 30.0
+set ::top_share_ps 250.0
 for {set step 0} {$step < 8} {incr step} {
   set gap [expr {[mean_arrival [top_flops core_clk]] - [lane_flops_mean]}]
   if {abs($gap) < $step_ps / 2} {
     break
   }
   if {$gap > 0} {
+    set latest 0.0
+    foreach lane {0 1 2 3} {
+      set latest [expr {max($latest, [get_property [get_pins u_lane$lane/core_clk] arrival_max_rise])}]
+    }
+    if {$latest + $step_ps > $::top_share_ps} {
+      break
+    }
     set pins [root_loads [[$block findBTerm core_clk] getNet] 1]
     set name lane_clock_delay
   } else {
