@@ -257,3 +257,84 @@ after that edit. The derate lengthens every path through the field, and
 the write_pair to request-queue path now misses by about 107 ps. The top
 has not been signed off on this layout. The repair of that path, or the
 spare seventh read cycle, is the next work on the top.
+
+2.9 top-final-3: the rebuild on a new machine, and the real cause
+------------------------------------------------------------------
+
+The build folder was rebuilt from the repository at commit 2a64b58 on a
+new machine. The top came out with the same figures as top-final-2 to
+0.1 ps (setup -106.9 ps at SS, hold -18.0 ps at SS and -2.2 ps at FF),
+so the flow repeats. Reading the paths showed that the cause given in 2.8
+was wrong. The worst paths were chains of hold buffers on functional
+paths, which hold repair had added for the shift mode. These lines are
+from the flow's own extraction at SS.
+
+::
+
+    u_config/block_count[0] -> u_config/lane_block_count[0]   17 hold buffers   -91.4 slack
+    fill_data[5] -> u_fill_port/beat_data[5]                 11 hold buffers   -64.7 slack
+
+In the shift mode scan_clk reached the two top clock muxes and the four
+lanes over one unbuffered net, with 949 ps of slew at the cfg mux. Through
+the muxes the flops then saw scan_clk between 243 ps (early) and 423 ps
+(late), and the cfg tree, whose delay buffers stood ahead of its mux, was
+300 ps ahead of the core tree in that mode. Repair mended the shift-mode
+hold of the cfg-to-core copies and the fill inputs and broke their
+functional setup. The same layout also showed the write_pair path into
+the queues, the cfg-to-core copies to the lanes' cfg pins (-80.8 ps at the
+clock tree) and the lanes' rst_n (-39.3 ps) across the die in one cycle.
+
+2.10 lane-final-2 to lane-final-5: synchronizers, the clock mux and the launch window
+-------------------------------------------------------------------------------------
+
+The scan shift simulation found the lane's eight credit synchronizer flops
+on lane chain 6 (lane-final-1), because the scan swap compared names with
+escaped brackets against names without. With the fix (commit 2a2cebd) the
+lane has chains of 929 flops and one of 131, and none holds a
+synchronizer (lane-final-2).
+
+The top's timing views of the lane gave each stream bit and fwd_clk two
+arcs from tx_clk, 154 and 182 ps at SS, through the two inputs of the
+synthesized clock mux that carry func_clk. The top timed the stream on
+the slow one and fwd_clk on the fast one. The mux wrapper is now a kit
+AO22 and an inverter (commit ff83246). The table below gives the lane's
+own figures at SS from the flow's final report.
+
+==============  ========================  ==============  ==================  =========================================
+Run             Change                    Launch tree ps  Window ps           Note
+==============  ========================  ==============  ==================  =========================================
+lane-final-2    scan swap fixed           106 to 131      -22.5 to +19.1      synthesized mux
+lane-final-3    AO22 mux                  65 to 82        -20.3 to +25.8      repair cloned the tx mux 196 times
+lane-final-4    mux kept from repair      110 to 130      -41.2 to +1.8       hold window -6.2 ps, forward chain of 3
+lane-final-5    forward chain of 2        110 to 130      -26.1 to +16.0      FF -17.7 to +11.7 ps (commit 7ef51cc)
+==============  ========================  ==============  ==================  =========================================
+
+2.11 top-final-6 to top-final-10: transport registers, scan_clk branch and clock balance
+----------------------------------------------------------------------------------------
+
+The top's RTL gained a transport register for the fill and for the lane
+configuration, a reset copy for each lane, and a copy of the pair writes
+for the arbiter. The lanes were inset by 16.4 um with a buffer at every
+east port, scan_clk got a branch of its own, and the trees were centred.
+Driving the lanes' clock pins from the top's mux output was tried and
+dropped (the review table, L9). Figures are the flow's own
+extraction at SS (ps).
+
+=============  =========  =========  ===================================================================
+Run            Setup SS   Hold SS    Worst paths and note
+=============  =========  =========  ===================================================================
+top-final-3    -106.9     -18.0      hold padding from the shift mode, as in 2.9
+top-final-6    -35.6      -23.8      bank out_lane to crossbar, stream ports (window), write_pair to queues
+top-final-8    -164.7     +2.2       AO22 mux cloned by repair, cfg tree split over clones
+top-final-10   -8.5       -11.5      three crossbar endpoints; hold misses are the stream ports only
+=============  =========  =========  ===================================================================
+
+On top-final-10 (commit a558445) the flat timing across both levels reads
+-8.5 ps of setup and +4.2 ps of hold at SS in the functional mode, and
+each lane's window at the top's pins lies within -30.8 to +26.0 ps at SS
+and -20.1 to +14.9 ps at FF. Timed through the lane's views, without
+credit for the clock path shared inside a lane, the same pins miss by 6.5
+ps (setup) and 11.5 ps (hold). The flat run also showed fwd_clk at 653.6 ps
+at its port, over 640 ps, because the lane branches had been held back to
+the top's deep register tree, and a shift-mode hold miss of -57.1 ps at
+the credit inputs, whose capture register is in no chain.
