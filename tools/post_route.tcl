@@ -8,7 +8,11 @@
 set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 
 # Setup and hold are judged again on extracted wires at both corners. Each
-# round routes and extracts again and is undone if it loses.
+# round routes and extracts again and is undone if it loses. The shift mode
+# is left out: with its two scenes loaded beside the functional ones, the
+# routed repair stops with an internal error in its wire estimate
+# (LPN-0009, top-final-12), so the shift mode's hold is repaired at the
+# clock tree only.
 set ::clock_tree_built 1
 read_sdc $::env(KOTO_FLOW_SDC)
 set_propagated_clock [all_clocks]
