@@ -129,7 +129,11 @@ set lower_y [expr {($lane_y0 + $middle) / 2}]
 set upper_y [expr {($middle + $lane_y1) / 2}]
 
 set leaves [dict create]
-foreach {branch pin port} {core core_clk core_clk tx tx_clk core_clk scan scan_clk scan_clk} {
+# scan_mode takes a branch of the same build, though it is static, since
+# its net spans the die to the four lanes as the clocks' do. The branches
+# from the test ports, which stand further from the lane stack, get a
+# repeater halfway to the trunk to keep their edges within the slew limit.
+foreach {branch pin port repeater} {core core_clk core_clk 0 tx tx_clk core_clk 0 scan scan_clk scan_clk 1 mode scan_mode scan_mode 1} {
   set heads [dict create]
   foreach lane {0 1 2 3} {
     set inst [$block findInst u_lane$lane]
@@ -143,11 +147,15 @@ foreach {branch pin port} {core core_clk core_clk tx tx_clk core_clk scan scan_c
     dict set leaves $lane $branch [list [get_full_name $leaf] $y]
     dict set heads $lane [get_full_name $leaf]
   }
+  lassign [port_location $port] port_x port_y
   set stages [list \
     split_lower {0 1}     $trunk_x $lower_y \
     split_upper {2 3}     $trunk_x $upper_y \
-    trunk       {0 1 2 3} $trunk_x $middle \
-    root        {0 1 2 3} {*}[port_location $port]]
+    trunk       {0 1 2 3} $trunk_x $middle]
+  if {$repeater} {
+    lappend stages repeater {0 1 2 3} [expr {($port_x + $trunk_x) / 2}] [expr {($port_y + $middle) / 2}]
+  }
+  lappend stages root {0 1 2 3} $port_x $port_y
   foreach {stage lanes x y} $stages {
     set names {}
     foreach lane $lanes {
@@ -166,35 +174,43 @@ foreach {branch pin port} {core core_clk core_clk tx tx_clk core_clk scan scan_c
 
   # The long runs between the stages go on M6 and M7, whose resistance is
   # about 60% of M5's
-  foreach stage {root trunk split_lower split_upper} {
+  foreach stage [lmap {stage lanes x y} $stages { set stage }] {
     set_net_routing -layers M6-M7 [get_nets -of_objects [get_pins -of_objects [get_cells lane_${branch}_${stage}*] -filter "direction == output"]]
   }
 }
 
-# The two clock muxes take scan_clk from a buffer of their own at the
-# port, which keeps its edge sharp and equal at both
-set mux_pins {}
-set muxes {}
-foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
-  set name [[$iterm getInst] getName]
-  if {[regexp {^(u_(core|cfg)_clock_mux)/} $name -> mux]} {
-    lappend mux_pins [get_pins $name/[[$iterm getMTerm] getName]]
-    lappend muxes $mux
+# The two clock muxes take scan_clk and scan_mode from buffers of their
+# own at the ports, which keep the edges sharp and equal at both
+foreach port {scan_clk scan_mode} {
+  # A port buffer may stand between the port and its loads
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-}
-if {[llength [lsort -unique $muxes]] != 2} {
-  utl::error FLW 923 "scan_clk reaches the clock muxes [lsort -unique $muxes], not both"
-}
+  set mux_pins {}
+  set muxes {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[regexp {^(u_(core|cfg)_clock_mux)/} $name -> mux]} {
+      lappend mux_pins [get_pins $name/[[$iterm getMTerm] getName]]
+      lappend muxes $mux
+    }
+  }
+  if {[llength [lsort -unique $muxes]] != 2} {
+    utl::error FLW 923 "$port reaches the clock muxes [lsort -unique $muxes], not both"
+  }
 
-# The mux cells are kept from repair, so they are let go for the move
-set mux_insts [lmap pin $mux_pins { $block findInst [get_name [get_cells -of_objects $pin]] }]
-foreach inst $mux_insts {
-  $inst setDoNotTouch 0
-}
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $mux_pins -location [location {*}[port_location scan_clk]] \
-  -buffer_name scan_clock_muxes -net_name scan_clock_muxes
-foreach inst $mux_insts {
-  $inst setDoNotTouch 1
+  # The mux cells are kept from repair, so they are let go for the move
+  set mux_insts [lmap pin $mux_pins { $block findInst [get_name [get_cells -of_objects $pin]] }]
+  foreach inst $mux_insts {
+    $inst setDoNotTouch 0
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $mux_pins -location [location {*}[port_location $port]] \
+    -buffer_name ${port}_muxes -net_name ${port}_muxes
+  foreach inst $mux_insts {
+    $inst setDoNotTouch 1
+  }
 }
 estimate_parasitics -placement
 

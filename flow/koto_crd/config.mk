@@ -96,7 +96,7 @@ export SETUP_SLACK_MARGIN     = 0
 # the tree and on the routed layout only.
 export PRE_GLOBAL_ROUTE_TCL    = $(KOTO_ROOT)/flow/koto_crd/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_DETAIL_ROUTE_TCL   = $(KOTO_ROOT)/flow/koto_crd/post_route.tcl
+export POST_DETAIL_ROUTE_TCL   = $(KOTO_ROOT)/tools/post_route.tcl
 
 # The lane's own GDS is merged into the top's. The SRAM has none.
 export ADDITIONAL_GDS = $(KOTO_LANE)/koto_lane.gds

@@ -117,7 +117,7 @@ $(TOP)/cts.done: $(TOP)/cts.sha
 top-route: $(TOP)/route.done
 
 $(TOP)/route.sha: $(TOP)/cts.done FORCE
-	@$(STAMP) $@ $(TOP_RUN)/4_cts.odb flow/koto_crd/config.mk flow/koto_crd/fastroute.tcl flow/koto_crd/post_route.tcl 'text:$(LAYOUT_VERSION)'
+	@$(STAMP) $@ $(TOP_RUN)/4_cts.odb flow/koto_crd/config.mk flow/koto_crd/fastroute.tcl tools/post_route.tcl 'text:$(LAYOUT_VERSION)'
 
 $(TOP)/route.done: $(TOP)/route.sha
 	$(call layout,koto_crd,do-route) > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
