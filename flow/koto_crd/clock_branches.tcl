@@ -129,11 +129,10 @@ set lower_y [expr {($lane_y0 + $middle) / 2}]
 set upper_y [expr {($middle + $lane_y1) / 2}]
 
 set leaves [dict create]
-# scan_mode takes a branch of the same build, though it is static, since
-# its net spans the die to the four lanes as the clocks' do. The branches
-# from the test ports, which stand further from the lane stack, get a
-# repeater halfway to the trunk to keep their edges within the slew limit.
-foreach {branch pin port repeater} {core core_clk core_clk 0 tx tx_clk core_clk 0 scan scan_clk scan_clk 1 mode scan_mode scan_mode 1} {
+# The scan_clk branch starts at the test port, which stands further from
+# the lane stack, so it gets a repeater halfway to the trunk to keep its
+# edge within the slew limit.
+foreach {branch pin port repeater} {core core_clk core_clk 0 tx tx_clk core_clk 0 scan scan_clk scan_clk 1} {
   set heads [dict create]
   foreach lane {0 1 2 3} {
     set inst [$block findInst u_lane$lane]
@@ -178,6 +177,23 @@ foreach {branch pin port repeater} {core core_clk core_clk 0 tx tx_clk core_clk 
     set_net_routing -layers M6-M7 [get_nets -of_objects [get_pins -of_objects [get_cells lane_${branch}_${stage}*] -filter "direction == output"]]
   }
 }
+
+# scan_mode is static, but its net spans the die to the four lanes, so
+# each lane takes it from a buffer beside its pin, fed by a trunk buffer
+# at mid-height and a repeater halfway from the port
+set mode_pins {}
+foreach lane {0 1 2 3} {
+  set y [expr {[[[[$block findInst u_lane$lane] findITerm scan_mode] getBBox] yCenter] / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins u_lane$lane/scan_mode] \
+    -location [location $leaf_x $y] -buffer_name lane${lane}_scan_mode -net_name lane${lane}_scan_mode]
+  lappend mode_pins [get_pins [get_full_name $buffer]/A]
+}
+lassign [port_location scan_mode] port_x port_y
+set trunk [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $mode_pins -location [location $trunk_x $middle] \
+  -buffer_name scan_mode_trunk -net_name scan_mode_trunk]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [get_full_name $trunk]/A] \
+  -location [location [expr {($port_x + $trunk_x) / 2}] [expr {($port_y + $middle) / 2}]] \
+  -buffer_name scan_mode_repeater -net_name scan_mode_repeater
 
 # The two clock muxes take scan_clk and scan_mode from buffers of their
 # own at the ports, which keep the edges sharp and equal at both
