@@ -88,13 +88,16 @@ set_output_delay {*}$core_outside -max 350 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
 # scan_in reaches only the scan input of the first flop of each chain,
-# which the flop ignores while scan_en is 0, so its setup is timed only in
-# the shift mode. Its hold stays checked here.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# which the flop ignores while scan_en is 0, so its setup into the core_clk
+# chains is timed only in the shift mode. Its hold stays checked here. The
+# cfg_clk chain stays timed as an ordinary path between the two related
+# clocks, which keeps the crossing bounded.
+set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks core_clk]
 
 # scan_out follows the last flop of each chain but carries nothing while
-# scan_en is 0, so it is timed only in the shift mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_en is 0, so from the core_clk chains it is timed only in the shift
+# mode. The cfg_clk chain's output stays timed, for the same reason.
+set_false_path -from [get_clocks core_clk] -to [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------
 # cfg_clk: AXI4-Lite slave

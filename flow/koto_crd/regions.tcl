@@ -60,21 +60,35 @@ foreach key [lsort [array names ::floorplan pair,*]] {
   lassign $::floorplan($key) row channel
   lassign $::floorplan(pin_channel,$channel) x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
-  set y [lindex $::floorplan(ram_rows) $row]
-  lappend fences bank_$pair [list [expr {$x - $bank_width / 2}] [expr {$y - 2.0}] [expr {$x + $bank_width / 2}] [expr {$y + $ram_height + 2.0}]] \
+  set rows $::floorplan(ram_rows)
+  set y [lindex $rows $row]
+
+  # Each band reaches 2 um past its macros, or halfway to the next row
+  # where the rows stand closer, so that no two bands overlap
+  set below 2.0
+  set above 2.0
+  if {$row > 0} {
+    set below [expr {min($below, ($y - [lindex $rows [expr {$row - 1}]] - $ram_height) / 2)}]
+  }
+  if {$row < [llength $rows] - 1} {
+    set above [expr {min($above, ([lindex $rows [expr {$row + 1}]] - $y - $ram_height) / 2)}]
+  }
+  lappend fences bank_$pair [list [expr {$x - $bank_width / 2}] [expr {$y - $below}] [expr {$x + $bank_width / 2}] [expr {$y + $ram_height + $above}]] \
     "^g_bank\\\\?\\\[$pair\\\\?\\\]\\.u_bank/"
 }
 
-# The fill port's input registers by their pins, and the AXI slave by its
-# pins. The fill port's write data registers stay free, to settle between
-# the input registers and the pairs that they feed, as do the core_clk
-# copies of the lane settings between the AXI slave and the lanes.
+# The fill port's input registers by their pins, and the AXI slave and
+# its core_clk copies by its pins. The fill port's transport and write
+# data registers stay free, to settle between the input registers, the
+# arbiter and the pairs that they feed, as do the lane settings' transport
+# registers and the lanes' reset copies, between the AXI slave and the
+# lanes.
 lassign $::floorplan(west,fill) fill_y0 fill_y1
 lassign $::floorplan(west,axi) axi_y0 axi_y1
 lappend fences fill [list [expr {$west_x0 + $port_margin}] [expr {$fill_y0 - 20.0}] $west_x1 [expr {$fill_y1 + 10.0}]] \
-  {^u_fill_port/(write_pair|write_row|beat_data|beat_swap)}
+  {^u_fill_port/(beat_pair|beat_row|beat_data|beat_swap)}
 lappend fences configuration [list [expr {$west_x0 + $port_margin}] [expr {$axi_y0 - 10.0}] $west_x1 [expr {$axi_y1 + 10.0}]] \
-  {^(u_config/(?!lane_)|u_reset_control/)}
+  {^(u_config/(?!lane_)|u_reset_control/(?!lane_rst_n))}
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
