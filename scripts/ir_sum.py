@@ -68,7 +68,27 @@ def read_drops(folder, name):
 
 
 def read_block_power(folder, block):
-    """Power in mW of each instance of the block in the top's power run."""
+    """Power in mW of each instance of the block in the top's power run.
+
+    The power check's note gives the power that each hardened block counts
+    with, taken from the block's own run; the per-instance table lists
+    such a block at 0 W, so it serves only where the note is missing."""
+    report = Path(folder) / "report.json"
+    try:
+        checks = json.loads(report.read_text())["checks"]
+    except (OSError, KeyError, ValueError) as error:
+        raise Unreadable(f"{report} has no checks: {error}")
+    notes = checks.get("power", {}).get("notes", [])
+    for note in notes:
+        found = re.match(rf"each {re.escape(block)} counts with the ([0-9.]+) mW of its own run", note)
+        if found:
+            table = read_instances(folder, block)
+            return {instance: float(found[1]) for instance in table}
+    return read_instances(folder, block)
+
+
+def read_instances(folder, block):
+    """The block's instances and their power in mW from the power table."""
     path = Path(folder) / "power" / "instances.tsv"
     if not path.is_file():
         raise Unreadable(f"{path} is missing")
