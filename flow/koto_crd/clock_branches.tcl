@@ -179,14 +179,21 @@ foreach {branch pin port repeater} {core core_clk core_clk 0 tx tx_clk core_clk 
 }
 
 # scan_mode is static, but its net spans the die to the four lanes, so
-# each lane takes it from a buffer beside its pin, fed by a trunk buffer
-# at mid-height and a repeater halfway from the port
+# each lane takes it from a buffer beside its pin, fed through a buffer
+# for each half of the stack, a trunk buffer at mid-height and a repeater
+# halfway from the port
 set mode_pins {}
-foreach lane {0 1 2 3} {
-  set y [expr {[[[[$block findInst u_lane$lane] findITerm scan_mode] getBBox] yCenter] / double($dbu)}]
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins u_lane$lane/scan_mode] \
-    -location [location $leaf_x $y] -buffer_name lane${lane}_scan_mode -net_name lane${lane}_scan_mode]
-  lappend mode_pins [get_pins [get_full_name $buffer]/A]
+foreach {half lanes y} [list lower {0 1} $lower_y upper {2 3} $upper_y] {
+  set pins {}
+  foreach lane $lanes {
+    set lane_y [expr {[[[[$block findInst u_lane$lane] findITerm scan_mode] getBBox] yCenter] / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins u_lane$lane/scan_mode] \
+      -location [location $leaf_x $lane_y] -buffer_name lane${lane}_scan_mode -net_name lane${lane}_scan_mode]
+    lappend pins [get_pins [get_full_name $buffer]/A]
+  }
+  set split [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location [location $trunk_x $y] \
+    -buffer_name scan_mode_$half -net_name scan_mode_$half]
+  lappend mode_pins [get_pins [get_full_name $split]/A]
 }
 lassign [port_location scan_mode] port_x port_y
 set trunk [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $mode_pins -location [location $trunk_x $middle] \
