@@ -29,6 +29,11 @@ MALFORMED_BASE = 16
 DIRECTED_ROTATION = (32, 80)
 MALFORMED_ROTATION = (112, 96)
 
+# First range block at r = 9 of the coverage blocks, one range block for
+# each block. Every lane reads the first half in the decode run and the
+# rest in the malformed run.
+COVERAGE_FIRST = 208
+
 
 # ------------------------------------------------------------
 # Directed well-formed blocks
@@ -154,6 +159,62 @@ def malformed_blocks():
 
 
 # ------------------------------------------------------------
+# Coverage blocks
+# ------------------------------------------------------------
+
+def coverage_runs():
+    """Leading-zero counts of order-0 codewords, a list a block, such that
+    a codeword of every run length starts at every payload position with
+    another codeword after it. Each block takes the sequence whose missing
+    codewords are longest in total, since long ones are the hardest to
+    place."""
+    payload = km.PAYLOAD_BITS
+    longest = (km.MAX_CODEWORD - 1) // 2
+    missing = {(position, run) for run in range(longest + 1) for position in range(payload)
+               if position + 2 * run + 2 <= payload}
+    blocks = []
+    while missing:
+        # gain[index][position]: pairs started by codewords index to 15
+        gain = [[(0, 0)] * (payload + 1) for _ in range(km.CODEWORDS + 1)]
+        for index in range(km.CODEWORDS - 1, -1, -1):
+            later = km.CODEWORDS - 1 - index
+            for position in range(payload + 1):
+                choice = None
+                for run in range(longest + 1):
+                    end = position + 2 * run + 1
+                    if end + later > payload:
+                        break
+                    found = index < km.CODEWORDS - 1 and (position, run) in missing
+                    total = gain[index + 1][end][0] + (2 * run + 1 if found else 0)
+                    if choice is None or total > choice[0]:
+                        choice = (total, run)
+                gain[index][position] = choice or (0, 0)
+        position = 0
+        runs = []
+        for index in range(km.CODEWORDS):
+            run = gain[index][position][1]
+            if index < km.CODEWORDS - 1:
+                missing.discard((position, run))
+            runs.append(run)
+            position += 2 * run + 1
+        blocks.append(runs)
+    return blocks
+
+
+def coverage_blocks():
+    blocks = []
+    for number, runs in enumerate(coverage_runs()):
+        words = []
+        for index, run in enumerate(runs):
+            # the one legal 33-bit number, else the low bits from a pattern
+            pattern = 0x5A5A >> ((number + index) % 4)
+            mantissa = (1 << 16) | 1 if run == 16 else (1 << run) | (pattern & ((1 << run) - 1))
+            words.append("0" * run + format(mantissa, "b"))
+        blocks.append(km.encode_fields(0, 0, words, pad_bits="01" * 61))
+    return blocks
+
+
+# ------------------------------------------------------------
 # Random blocks
 # ------------------------------------------------------------
 
@@ -267,10 +328,14 @@ def build_pool(rng):
         "directed": (0, len(directed)),
         "malformed": (len(directed), len(pool)),
     }
+    pool += coverage_blocks()
+    sections["coverage"] = (sections["malformed"][1], len(pool))
     while len(pool) < POOL_SIZE:
         pool.append(spread_block(rng) if len(pool) % 2 else random_block(rng))
-    sections["random"] = (sections["malformed"][1], POOL_SIZE)
+    sections["random"] = (sections["coverage"][1], POOL_SIZE)
     for index in range(*sections["directed"]):
+        assert not km.decode_block(pool[index]).malformed, index
+    for index in range(*sections["coverage"]):
         assert not km.decode_block(pool[index]).malformed, index
     for index in range(sections["malformed"][0], sections["malformed"][0] + len(malformed)):
         assert km.decode_block(pool[index]).malformed, index
@@ -333,6 +398,9 @@ def decode_map(rng, sections, base):
         result[slot] = entry
     rotate(result, directed, DIRECTED_ROTATION[0], DIRECTED_ROTATION[1])
     rotate(result, malformed, MALFORMED_ROTATION[0], MALFORMED_ROTATION[1])
+    coverage = list(range(*sections["coverage"]))
+    assert COVERAGE_FIRST + len(coverage) <= km.range_blocks(CASE_RANGE_LOG2)
+    rotate(result, coverage, COVERAGE_FIRST, len(coverage))
     return result
 
 
@@ -394,9 +462,9 @@ def generate(out_dir):
     os.makedirs(out_dir, exist_ok=True)
     write_lines(os.path.join(out_dir, "pool_blocks.hex"),
                 ["{:032x}".format(block) for block in pool],
-                "{} compressed blocks: directed {}, malformed or raw {}, random {}".format(
-                    POOL_SIZE, sections["directed"], sections["malformed"],
-                    sections["random"]))
+                "{} compressed blocks: directed {}, malformed or raw {}, coverage {}, "
+                "random {}".format(POOL_SIZE, sections["directed"], sections["malformed"],
+                                   sections["coverage"], sections["random"]))
     write_lines(os.path.join(out_dir, "pool_samples.hex"),
                 ["{:065x}".format(record) for record in records],
                 "[259:256] flags (overflow, length error, malformed), "
@@ -417,6 +485,10 @@ def generate(out_dir):
     write_lines(os.path.join(out_dir, "case_malformed.hex"),
                 ["{:04x}".format(count) for count in counts],
                 "MALFORMED of lanes 0 to 3 in the decode run, then the malformed run")
+    low, high = sections["coverage"]
+    write_lines(os.path.join(out_dir, "case_coverage.hex"),
+                ["{:03x}".format(COVERAGE_FIRST), "{:03x}".format(high - low)],
+                "first range block at r = 9 and count of the coverage blocks")
     return sections
 
 

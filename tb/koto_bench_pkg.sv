@@ -23,6 +23,7 @@ package koto_bench_pkg;
   logic [9:0]   map_case       [SLAB_BLOCKS];
   logic [131:0] case_stream    [CASE_BEATS];
   logic [15:0]  case_malformed [2 * LANES];
+  logic [11:0]  case_coverage  [2];
 
   // Slab image: the pool entry last written to each block, and the one it
   // replaced while a lane may still read either
@@ -116,6 +117,11 @@ package koto_bench_pkg;
 
   function automatic int sweep_bursts(int range_log2, int block_count);
     return block_count * chirps(range_log2) / 4;
+  endfunction
+
+  // Skewed bank pair of a block address
+  function automatic int bank_pair(int address);
+    return (address ^ (address >> 4) ^ (address >> 8)) & 15;
   endfunction
 
   function automatic bit in_sweep(int address, int range_log2, int first_block, int block_count);

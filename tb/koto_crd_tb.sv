@@ -39,6 +39,9 @@ module koto_crd_tb;
   localparam int MAP_B    = 1;
   localparam int MAP_CASE = 2;
 
+  // Range blocks at r = 9 whose first blocks lie on pair 13, in rows 0 to 3
+  localparam int HELD_BLOCKS [LANES] = '{13, 28, 47, 62};
+
   // ------------------------------------------------------------
   // Signals
   // ------------------------------------------------------------
@@ -967,11 +970,40 @@ module koto_crd_tb;
     check_reset_values();
   endtask
 
+  // Coverage blocks hold a codeword of every run length at every position,
+  // with another after it. Every lane reads part 0 in the decode run and
+  // part 1 in the malformed run, so every decoder meets every block. A
+  // missing or empty list would leave them out.
+  task automatic coverage_half(input int part, output int first, output int count);
+    int file = $fopen("tests/cases/case_coverage.hex", "r");
+    int total = int'(case_coverage[1]);
+    if (file == 0)
+      fail("tests/cases/case_coverage.hex is missing");
+    else
+      $fclose(file);
+    if ($isunknown({case_coverage[0], case_coverage[1]}) || total < 2
+        || int'(case_coverage[0]) + total > 512)
+      fail($sformatf("tests/cases/case_coverage.hex gives %0d coverage blocks from range block %0d",
+                     total, case_coverage[0]));
+    first = int'(case_coverage[0]) + part * (total / 2);
+    count = (part == 0) ? total / 2 : total - total / 2;
+  endtask
+
+  task automatic sweep_coverage(int first, int count);
+    start_simple(4'hF, 9, first, 0, count);
+    wait_sweeps(4'hF, 5000);
+    check_all_counters(4'hF);
+    stop_all();
+  endtask
+
   task automatic run_decode();
     int firsts [LANES];
     int counts [LANES];
     int cases [LANES];
     int choices [8] = '{4, 5, 6, 7, 8, 9, 9, 12};
+    int coverage_first;
+    int coverage_count;
+    coverage_half(0, coverage_first, coverage_count);
     power_up(0);
     exercise_registers();
     queue_region(MAP_CASE, 9, 0, 32);
@@ -987,13 +1019,17 @@ module koto_crd_tb;
       check_counters(lane, 8, int'(case_malformed[lane]));
     stop_all();
 
-    // every directed block through every decoder of every lane
+    // every directed block through every decoder of every lane, while the
+    // first half of the coverage blocks is written
     queue_region(MAP_CASE, 9, 32, 80);
     fill_wait();
+    queue_region(MAP_CASE, 9, coverage_first, coverage_count);
     start_simple(4'hF, 9, 32, 10, 40);
     wait_sweeps(4'hF, 4000);
+    fill_wait();
     check_all_counters(4'hF);
     stop_all();
+    sweep_coverage(coverage_first, coverage_count);
 
     for (int round = 0; round < 3; round++) begin
       int range_log2 = choices[$urandom_range(0, 7)];
@@ -1022,6 +1058,9 @@ module koto_crd_tb;
     int firsts [LANES];
     int counts [LANES];
     int cases [LANES];
+    int coverage_first;
+    int coverage_count;
+    coverage_half(1, coverage_first, coverage_count);
     power_up(0);
     queue_region(MAP_CASE, 9, 16, 16);
     fill_wait();
@@ -1038,14 +1077,18 @@ module koto_crd_tb;
       stop_all();
     end
 
-    // malformed blocks through every decoder position
+    // malformed blocks through every decoder position, while the second
+    // half of the coverage blocks is written
     queue_region(MAP_CASE, 9, 112, 96);
     fill_wait();
+    queue_region(MAP_CASE, 9, coverage_first, coverage_count);
     start_simple(4'hF, 9, 112, 24, 24);
     wait_sweeps(4'hF, 4000);
+    fill_wait();
     for (int lane = 0; lane < LANES; lane++)
       check_counters(lane, 48, sweep_malformed(9, 112 + 24 * lane, 24));
     stop_all();
+    sweep_coverage(coverage_first, coverage_count);
   endtask
 
   // Lanes meeting on bank pairs, and fills meeting reads
@@ -1099,6 +1142,54 @@ module koto_crd_tb;
     wait_sweeps(4'hF, 3000);
     check_all_counters(4'hF);
     stop_all();
+
+    // Sweeps of range block 0 of 512 chirps, each stopped after two bursts.
+    // A fill hold of random length keeps the last read of the first group,
+    // so the group opens on either phase of core_clk.
+    queue_region(MAP_A, 3, 0, 1);
+    fill_wait();
+    reg_write(REG_GEOMETRY, 32'd3);
+    for (int lane = 0; lane < LANES; lane++)
+      program_lane(lane, 0, 1);
+    for (int sweep = 0; sweep < 8; sweep++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        arm(lane, 3, 0, 1);
+      hold_pair(MAP_A, bank_pair(7 * 8), $urandom_range(40, 47));
+      set_enable(4'hF);
+      for (int lane = 0; lane < LANES; lane++)
+        wait_bursts(lane, 2, 1000);
+      stop_all();
+    end
+    fill_wait();
+
+    // Two lanes alone at one pair with different rows, in every order. The
+    // lane that reads there alone first is last in the round-robin order
+    // at that pair, so the other lane is granted first when both wait
+    // behind a fill hold, and the first lane stays last.
+    for (int lane = 0; lane < LANES; lane++)
+      queue_region(MAP_A, 9, HELD_BLOCKS[lane], 1);
+    fill_wait();
+    reg_write(REG_GEOMETRY, 32'd9);
+    for (int lane = 0; lane < LANES; lane++)
+      program_lane(lane, HELD_BLOCKS[lane], 1);
+    for (int last = 0; last < LANES; last++) begin
+      arm(last, 9, HELD_BLOCKS[last], 1);
+      set_enable(4'(1 << last));
+      wait_sweeps(4'(1 << last), 1000);
+      set_enable(4'h0);
+      for (int other = 0; other < LANES; other++)
+        if (other != last) begin
+          arm(last, 9, HELD_BLOCKS[last], 1);
+          arm(other, 9, HELD_BLOCKS[other], 1);
+          hold_pair(MAP_A, 13, 40);
+          set_enable(4'((1 << last) | (1 << other)));
+          wait_sweeps(4'((1 << last) | (1 << other)), 1000);
+          fill_wait();
+          check_counters(last, rx_total[last], 0);
+          check_counters(other, rx_total[other], 0);
+          set_enable(4'h0);
+        end
+    end
   endtask
 
   // Fill, refill with other data, and beats that meet on one address
@@ -1188,6 +1279,31 @@ module koto_crd_tb;
         if (status[11:8] !== 4'b1100)
           fail($sformatf("STATUS reads %08h with two ret resets run", status));
       end
+    end
+    wait_sweeps(4'hF, 3000);
+    check_all_counters(4'hF);
+    stop_all();
+
+    // Core reset with the lanes stalled on credits, when every decoder holds
+    // a block. The next sweep reads other range blocks, so a block left from
+    // before the reset would show in its first group.
+    for (int lane = 0; lane < LANES; lane++)
+      hold_credits[lane] = 1;
+    start_simple(4'hF, 9, 0, 8, 8);
+    repeat (300) @(posedge core_clk);
+    assert_core_reset();
+    repeat (20) @(posedge core_clk);
+    release_core_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      hold_credits[lane] = 0;
+      program_lane(lane, 8 * ((lane + 2) % LANES), 4);
+      arm(lane, 9, 8 * ((lane + 2) % LANES), 4);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      core_quiet_point();
+      ret_rst_n[lane] = 1'b0;
+      repeat (16) @(posedge core_clk);
+      release_ret_reset(lane);
     end
     wait_sweeps(4'hF, 3000);
     check_all_counters(4'hF);
@@ -1436,7 +1552,6 @@ module koto_crd_tb;
   task automatic run_latency();
     logic [31:0] perf;
     int          largest = 0;
-    int          held_blocks [LANES] = '{13, 28, 47, 62};
     power_up(0);
     queue_region(MAP_A, 9, 0, 64);
     fill_wait();
@@ -1466,14 +1581,14 @@ module koto_crd_tb;
     // at that pair, so over four holds each lane waits behind each other one.
     reg_write(REG_GEOMETRY, 32'd9);
     for (int lane = 0; lane < LANES; lane++)
-      program_lane(lane, held_blocks[lane], 1);
+      program_lane(lane, HELD_BLOCKS[lane], 1);
     for (int last = 0; last < LANES; last++) begin
-      arm(last, 9, held_blocks[last], 1);
+      arm(last, 9, HELD_BLOCKS[last], 1);
       set_enable(4'(1 << last));
       wait_sweeps(4'(1 << last), 1000);
       set_enable(4'h0);
       for (int lane = 0; lane < LANES; lane++)
-        arm(lane, 9, held_blocks[lane], 1);
+        arm(lane, 9, HELD_BLOCKS[lane], 1);
       hold_pair(MAP_A, 13, 192);
       set_enable(4'hF);
       wait_sweeps(4'hF, 2000);
@@ -1483,6 +1598,29 @@ module koto_crd_tb;
         if (perf[21:16] !== 6'd63)
           fail($sformatf("lane %0d LATENCY_MAX %0d after its read waited behind the fill, expected 63",
                          lane, perf[21:16]));
+        check_counters(lane, rx_total[lane], 0);
+      end
+      set_enable(4'h0);
+    end
+
+    // Each later read of the group in turn is the one that waits longest.
+    // The pair of read s - 3 is held first, so reads s - 3 to s fill the
+    // four queue entries and read s + 1 is requested only once read s - 3
+    // is granted. The pair of read s is held next, long enough that only
+    // read s passes 63 cycles. Read s of every lane lies on the same pair.
+    for (int slot = 3; slot < decoders_read; slot++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        arm(lane, 9, HELD_BLOCKS[lane], 1);
+      hold_pair(MAP_A, bank_pair((slot - 3) * 512 + HELD_BLOCKS[0]), 64);
+      hold_pair(MAP_A, bank_pair(slot * 512 + HELD_BLOCKS[0]), 45);
+      set_enable(4'hF);
+      wait_sweeps(4'hF, 2000);
+      fill_wait();
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_read(lane_reg(lane, LANE_PERF), perf);
+        if (perf[21:16] !== 6'd63)
+          fail($sformatf("lane %0d LATENCY_MAX %0d with read %0d held longest, expected 63",
+                         lane, perf[21:16], slot));
         check_counters(lane, rx_total[lane], 0);
       end
       set_enable(4'h0);
@@ -1681,6 +1819,7 @@ module koto_crd_tb;
     $readmemh("tests/cases/slab_map_b.hex", map_b);
     $readmemh("tests/cases/slab_map_case.hex", map_case);
     $readmemh("tests/cases/case_malformed.hex", case_malformed);
+    $readmemh("tests/cases/case_coverage.hex", case_coverage);
     $display("test %s, core_clk period %0.5f ns", test_name, period_ns);
 
     case (test_name)

@@ -22,7 +22,7 @@ BENCH_SOURCES = tb/koto_bench_pkg.sv tb/koto_lane_receiver.sv tb/koto_crd_tb.sv
 BENCH_CASES   = $(wildcard tests/cases/*.hex)
 BENCH_BINARY  = $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-n4 bench-4state xcheck model
+.PHONY: bench bench-build bench-negative bench-n4 bench-4state xcheck model
 
 # ------------------------------------------------------------
 # Reference model and test cases
@@ -66,6 +66,37 @@ bench-build: $(BENCH_BINARY)
 
 bench: $(BENCH_BINARY) $(BENCH_CASES)
 	$(call run_bench,$(BENCH_DIR),$(BENCH_BINARY),$(BENCH_RUNS))
+
+# ------------------------------------------------------------
+# Negative case: the decode run without its coverage list
+# ------------------------------------------------------------
+# The run reads the list from the current folder, so each case runs in a
+# folder of its own with a copy of the cases, the list emptied or removed.
+# Each must end without BENCH PASS.
+BENCH_NEGATIVE_DIR = $(BENCH_DIR)/negative
+
+bench-negative: $(BENCH_BINARY) $(BENCH_CASES)
+	@rm -rf $(BENCH_NEGATIVE_DIR)
+	@for case in empty missing; do \
+	  mkdir -p $(BENCH_NEGATIVE_DIR)/$$case/tests/cases; \
+	  cp tests/cases/*.hex $(BENCH_NEGATIVE_DIR)/$$case/tests/cases/; \
+	done
+	@printf "0d0\n000\n" > $(BENCH_NEGATIVE_DIR)/empty/tests/cases/case_coverage.hex
+	@rm $(BENCH_NEGATIVE_DIR)/missing/tests/cases/case_coverage.hex
+	@failed=0; \
+	for case in empty missing; do \
+	  (cd $(BENCH_NEGATIVE_DIR)/$$case && $(abspath $(BENCH_BINARY)) +verilator+quiet +test=decode \
+	    +period_ns=$(BENCH_PERIOD) > decode.log 2>&1); \
+	  last=$$(grep -v '^- ' $(BENCH_NEGATIVE_DIR)/$$case/decode.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then \
+	    echo "decode with the coverage list $$case: passed, expected a failure"; \
+	    failed=$$((failed + 1)); \
+	  else \
+	    echo "decode with the coverage list $$case: fails as expected, $$(grep -m 1 'BENCH ERROR' \
+	      $(BENCH_NEGATIVE_DIR)/$$case/decode.log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # ------------------------------------------------------------
 # Verilator at four decoders a lane
