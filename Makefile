@@ -46,7 +46,7 @@ lint:
 # Sign-off: early checks, CI subset and the whole run
 # ------------------------------------------------------------
 CI_DIR      := $(BUILD)/ci
-CI_CHECKS   := lock,design,bench,mutants
+CI_CHECKS   := lock,design,bench,mutants,coverage
 LANE_PLACED := $(BUILD)/koto_lane/reports/place/koto_lane.def
 TOP_PLACED  := $(BUILD)/koto_crd/reports/place/koto_crd.def
 
