@@ -46,6 +46,18 @@ modes     = ["shift"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# In the functional mode the chain of cfg_clk flops stays timed at its scan
+# ports, which share the core_clk budget of the other test ports.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.35]
+
 # ------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------
