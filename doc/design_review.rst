@@ -202,8 +202,8 @@ concern.
      - A beat's blocks always land on pairs 2m and 2m+1, so two 128-bit
        registers replace a copy in each of 16 command registers (1,792
        flops fewer).
-     - Routed top: the worst setup path runs from write_pair to the
-       queues, not along the write data (pending at -21.5 ps)
+     - Routed top-final-15: the write data and every other register path
+       of the field meet setup at SS
    * - L3
      - The lane's east edge lies on the die edge, so the top could not
        reach a tx_clk pin there.
@@ -233,8 +233,9 @@ concern.
        found the strip far wider than its buffers need (6.4% of the die,
        low), and that the fwd_clk port now carries the buffer's delay
        against the 640 ps insertion limit (medium).
-     - Sign-off port-buffer and parasitics checks at the top; the
-       insertion report, which measures each laneN_fwd_clk port
+     - Sign-off port-buffer and parasitics checks at the top, passing for
+       every east port (top-signoff-2); flat timing, with fwd_clk at
+       most 563.1 ps at its port at SS (top-final-15)
    * - L6
      - From the fill input register at the west pins, across the field,
        through the arbiter's fill mask, grant and the queues' pop into the
@@ -248,7 +249,8 @@ concern.
        flops and the logic reset register, so the bank command registers
        see the reset at t+4 at the earliest, after the write's command
        has loaded at t+2.
-     - +test=reset_core and +test=conflict; routed top timing
+     - +test=reset_core and +test=conflict, passing; on top-final-15 the
+       fill and queue paths meet setup at SS
    * - L7
      - The cfg-to-core copies of the lane configuration, at the west edge,
        and the lanes' cfg pins at the east edge are a die apart, and the
@@ -259,7 +261,7 @@ concern.
        five core_clk cycles after s_axi_bvalid rises, and every field
        moves through the same stages, so their order holds.
      - +test=restart and +test=reset_cfg, with the stop bounds raised by
-       one cycle
+       one cycle, passing
    * - L8
      - The top's logic reset register at the west edge could not reach the
        lanes' rst_n pins in the cycle that the lanes' input budget leaves.
@@ -267,7 +269,7 @@ concern.
      - One register a lane, beside the lane's pins, drives its rst_n. The
        lanes leave reset two cycles after the top's logic, which the plan
        allows (no earlier than the top).
-     - +test=reset_core and +test=powerup
+     - +test=reset_core and +test=powerup, passing
    * - L9
      - In the shift mode, scan_clk reached the top's clock muxes and the
        lanes over one unbuffered net (949 ps of slew), so the top's flops
@@ -286,7 +288,10 @@ concern.
        fill inputs' shift-mode hold changes only by the sharper scan_clk
        edge at the mux, so their functional setup is checked again after
        repair.
-     - Routed top timing in both modes; the scan shift simulation
+     - Routed top timing in both modes: the fill inputs and cfg-to-core
+       copies meet on top-final-15, and the shift-mode hold at two lanes'
+       scan inputs misses by 9.1 ps at FF (pending); the scan shift
+       simulation, passing
    * - L10
      - The synchronizer flops listed to stay plain were matched by names
        with escaped bus brackets against names without, so the lane's
@@ -294,4 +299,5 @@ concern.
      - medium
      - Names are compared without escapes, and the scan swap stops if a
        listed flop is not found.
-     - The scan chain trace, which fails on a synchronizer flop in a chain
+     - The scan chain trace, which fails on a synchronizer flop in a
+       chain, passing on both levels

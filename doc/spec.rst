@@ -395,8 +395,15 @@ the Gray-coded credit count crosses, through the capture register and a
 two-flop synchronizer. tx_clk and core_clk are the same clock in phase,
 so paths between them are ordinary single-cycle paths. The top passes the
 raw core_clk port to each lane's core_clk and tx_clk pins on separate
-branches of its tree. laneN_fwd_clk is generated at the fwd_clk pin of
-lane N and leaves with the lane's data.
+branches of its tree, and the scan_clk port to each lane's scan_clk pin on
+a third branch of the same build, so that the lanes line up with the
+top's flops in the shift mode too. laneN_fwd_clk is generated at the
+fwd_clk pin of lane N and leaves with the lane's data.
+
+Each clock mux is a kit AO22 cell with an inverter on its select. The
+select is static in both modes, so the mux needs no consensus term, and
+each clock has one arc through it, which the lane's timing views depend
+on.
 
 6.2 Resets
 ----------
@@ -622,6 +629,10 @@ clock pins and 300 ps inside the lane, 550 ps in all with 10 ps in
 reserve, which puts fwd_clk at about 625 ps. Skew is held to 60 ps within
 a partition and 120 ps across the levels. For that the top taps each
 lane's branch earlier than its own flops, by the lane's insertion delay.
+The lane branches are held back toward the top's flops only while the
+lanes' clock pins stay within the 250 ps share. Skew here is the spread
+of the late clock arrivals at one corner, since the 5% derate is carried
+in the budget of section 8.1.
 
 8.4 Static IR drop
 ------------------

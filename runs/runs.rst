@@ -33,11 +33,23 @@ lane-final-1           koto_lane    routed      +14.8     0            +13.5  0 
 lane-signoff-3         koto_lane    sign-off    +14.8     0            +0.75  0               0    5,930      SIGNOFF PASS, whole run
 top-final-2            koto_crd     routed      -106.9    -34,184.6    -18.0  not read        0    not read   clean rebuild in CI at commit ba51f69
 top-final-1            koto_crd     routed      -21.5     -611.2       -14.2  24 edges         0    5,231      40 um crossbar column, SLVT 31.3%
+top-final-3            koto_crd     routed      -106.9    -34,184.6    -18.0  not read        0    not read   rebuild of 2a64b58, as top-final-2
+lane-final-5           koto_lane    routed      +8.0      0            +8.9   0               0    5,888      one-arc clock mux, window -26.1/+16.0 SS
+lane-signoff-4         koto_lane    sign-off    +13.7     0            +4.9   0               0    5,888      SIGNOFF PASS at commit a558445
+top-final-6            koto_crd     routed      -35.6     -13,870.7    -23.8  not read        0    not read   transport registers, inset lanes
+top-final-10           koto_crd     routed      -8.5      -2,127.3     -11.5  not read        0    not read   one-arc mux, clock cells kept
+top-final-11           koto_crd     routed      -8.6      -2,111.4     -11.5  not read        0    4,687      lane branches within 250 ps
+top-signoff-2          koto_crd     sign-off    -9.4      --           -35.4  not read        0    4,687      whole run on top-final-11, FAIL
+top-final-15           koto_crd     routed      -6.6      -2,058.8     -11.8  not read        0    not read   fences mended; registers all meet
 =====================  ===========  ==========  ========  ===========  =====  ==============  ===  =========  ====================================
 
 The top's area column counts standard cells only, except in top-place-1,
-which counts cells and macros together. The routed rows give the sign-off
-command's setup and hold at SS (lane-signoff-2 and top-signoff-1 below).
+which counts cells and macros together. The routed rows of the first
+session give the sign-off command's setup and hold at SS (lane-signoff-2
+and top-signoff-1 below). From top-final-3 on, a routed row gives the
+flow's own extraction at SS, where the top's worst setup and hold from
+top-final-10 on are the stream outputs timed through the lanes' views;
+the sign-off rows give the sign-off command's worst figures in any mode.
 
 2 Records
 =========
@@ -338,3 +350,86 @@ ps (setup) and 11.5 ps (hold). The flat run also showed fwd_clk at 653.6 ps
 at its port, over 640 ps, because the lane branches had been held back to
 the top's deep register tree, and a shift-mode hold miss of -57.1 ps at
 the credit inputs, whose capture register is in no chain.
+
+2.12 lane-signoff-4 and the bench's new tests
+---------------------------------------------
+
+The lane's whole run at commit a558445, on lane-final-5, ended as below
+(45 minutes on eight threads).
+
+::
+
+    SIGNOFF PASS koto_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    figures: setup_slack_func_SS_ns=0.013663 hold_slack_func_SS_ns=0.008952 hold_slack_shift_FF_ns=0.004919
+             ir_drop_pct=0.361 power_mw=10.54 lines_percent=99.5 branches_percent=99.4 control_mutants_percent=80.0
+
+The bench then gained checks aimed at the surviving mutants (commit
+5546ff6). Run alone on the lane (--only mutants), they raise the lane's
+control mutants caught from 15 to 17 of 20, and the top's from 19 to 20 of
+20. The survivors left are argued in the bench's notes as below. Mutants 8
+and 90 and, at eight decoders, 95 cannot change what the ports see; 97
+delays each group's first read by a cycle, which the interface does not
+bound (throughput falls from 99.1% to 98.1%); 9 shows only while scan_clk
+runs in the shift mode, which the bench does not drive, since the design
+description gives scan_clk no period. The lane's whole run was not made
+again with the new bench; its layout is unchanged since lane-signoff-4.
+
+2.13 top-signoff-2: the whole run on top-final-11
+-------------------------------------------------
+
+The top's whole run on top-final-11 (commit a611588) took 75 minutes on
+six threads. DRC, LVS, IR, power, clocks, routing, gate simulation,
+mutants and coverage passed. These lines are from its report.
+
+::
+
+    fail legal: check_placement: region placement (86): g_bank[14].u_bank/_335_ ...
+    fail slew/func/SS: 10 pins over; worst u_lane0/scan_mode 0.8742 ns (at most 0.3199)
+    fail setup/func/SS: -0.009373 ns, g_bank[10].u_bank/out_data[38] to g_crossbar[3].u_crossbar/rd_data[38]
+    fail output_setup/func/SS: -0.005419 ns, u_lane3/out_data[123] to lane3_out_data[123]
+    fail output_hold/func/SS: -0.010612 ns, u_lane1/out_data[7] to lane1_out_data[7]
+    fail hold/shift/FF: -0.035383 ns, scan_in[9] to u_lane0/scan_in[1]
+    fail crossings/func: core_clk to cfg_clk: no bound on the paths to u_config/block_count[1]/SI
+
+Its other failures were rows of the pending list under which nothing
+failed any more (structure, crossings, parasitics, port buffers, sdc,
+levels, record). The static drop was 1.08% on VDD and 1.19% on VSS, with
+each lane counted at its own 10.54 mW, and power 82.9 mW.
+
+The causes, read from the layout: the bank bands of rows 6 and 7
+overlapped by 0.64 um; scan_mode ran unbuffered across the die; the fill
+fence still named the transport registers write_pair and write_row,
+which held them at the west pins; the lanes' reset copies stood in the
+configuration fence; and the functional constraints cut the scan input of
+the cfg_clk chain, leaving a crossing without a bound.
+
+2.14 top-final-12 to top-final-15: scan branches, fences and the routed repair
+------------------------------------------------------------------------------
+
+Four more layouts of the top were made in a second build folder, so that
+the whole run above could read its own files. Figures are the flow's own
+extraction at SS (ps).
+
+=============  =========  =========  ==============================================================
+Run            Setup SS   Hold SS    Change and outcome
+=============  =========  =========  ==============================================================
+top-final-12   --         --         routed repair with the shift mode loaded: internal error
+top-final-13   -87.3      -11.5      scan_mode as a clock-style branch; bank-to-crossbar paths lost 79 ps
+top-final-14   -7.7       -11.5      scan_mode through a repeater, a trunk buffer and one buffer a lane
+top-final-15   -6.6       -11.8      fences mended, cfg chain timed; every register path meets
+=============  =========  =========  ==============================================================
+
+On top-final-15 the register-to-register paths meet setup and hold at SS
+and FF, and the worst figures are the stream outputs timed through the
+lanes' views. Flat timing across both levels reads +5.4 ps of setup and
++3.9 ps of hold at SS in the functional mode, each lane's window within
+-31.1 to +26.0 ps at SS and -20.3 to +14.9 ps at FF, fwd_clk at most
+563.1 ps at its port, the lanes' core_clk pins at 207 to 212 ps, a skew of
+60.0 ps inside the top and 72.0 ps across the levels at SS, and a
+shift-mode hold miss of -7.3 ps at FF at the lanes' scan inputs. A
+sign-off check of slack, electrical rules and placement on it
+(--only) found the window through the views (-5.8 and -10.8 ps), two
+shift-mode hold endpoints (-9.1 ps at FF), 14 slew misses at repair
+buffers (worst 526 ps), one AXI output without its port buffer and 30
+configuration cells outside their fence, which was too small once it held
+the cfg-to-core copies.
