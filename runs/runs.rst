@@ -40,7 +40,8 @@ top-final-6            koto_crd     routed      -35.6     -13,870.7    -23.8  no
 top-final-10           koto_crd     routed      -8.5      -2,127.3     -11.5  not read        0    not read   one-arc mux, clock cells kept
 top-final-11           koto_crd     routed      -8.6      -2,111.4     -11.5  not read        0    4,687      lane branches within 250 ps
 top-signoff-2          koto_crd     sign-off    -9.4      --           -35.4  not read        0    4,687      whole run on top-final-11, FAIL
-top-final-15           koto_crd     routed      -6.6      -2,058.8     -11.8  not read        0    not read   fences mended; registers all meet
+top-final-15           koto_crd     routed      -6.6      -2,058.8     -11.8  not read        0    5,474      fences mended; registers all meet
+top-signoff-3          koto_crd     sign-off    -5.8      --           -10.8  not read        0    5,474      SIGNOFF OPEN, every miss pending
 =====================  ===========  ==========  ========  ===========  =====  ==============  ===  =========  ====================================
 
 The top's area column counts standard cells only, except in top-place-1,
@@ -433,3 +434,30 @@ shift-mode hold endpoints (-9.1 ps at FF), 14 slew misses at repair
 buffers (worst 526 ps), one AXI output without its port buffer and 30
 configuration cells outside their fence, which was too small once it held
 the cfg-to-core copies.
+
+2.15 top-signoff-3: the whole run on top-final-15
+-------------------------------------------------
+
+The top's whole run on top-final-15, from commit 6e762a2 with the pending
+list of commit f302fc5, took 62 minutes on eight threads and wrote the
+top's row of figures into runs/signoff.csv. It ended as below.
+
+::
+
+    SIGNOFF OPEN koto_crd (not signed off): 26 passed; open: placement, slack, electrical;
+      not applicable: frozen, antenna, rebuilt, faults, record
+    figures: power_mw=84.651 setup_slack_ns=-0.005791 hold_slack_ns=-0.010809 ir_drop_pct=1.298
+             lines_percent=99.7 branches_percent=99.6 mutants_percent=96.7 control_mutants_percent=100.0
+
+Every failing item is a row of signoff/pending: the launch window through
+the lanes' views (-5.8 ps and -10.8 ps at SS), shift-mode hold at two
+lanes' scan inputs (-9.1 ps at FF), 14 slew misses (worst 526 ps, on one
+net where a BUFx2 drives ten loads over 173 um), s_axi_rdata[12] without
+its port buffer, and 30 configuration cells outside their fence. The
+static drop reads 1.30% on VDD and 1.11% on VSS in the top, and 1.62%
+and 1.47% added to the lane's own drop (ir-sum). No layout was made after
+this run, so none of these five was tried again. The next fixes are a
+larger configuration fence, a slew repair after the routed repair, the
+port buffer kept from repair, a shift-mode hold step on the routed top
+that does not load both modes at once, and a shallower launch tree in the
+lane to close the window through its views.

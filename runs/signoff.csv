@@ -1,4 +1,22 @@
 name,figure,value
+koto_crd,bench_lane_throughput_pct,98.7
+koto_crd,bench_read_latency_cycles,6
+koto_crd,bench_workload_end_ns,2466
+koto_crd,bench_workload_start_ns,995
+koto_crd,cell_area_um2,5474.4
+koto_crd,core_area_um2,102135
+koto_crd,die_area_um2,104129
+koto_crd,excepted_endpoints,2096
+koto_crd,exceptions,21
+koto_crd,hold_slack_ns,-0.010809
+koto_crd,max_delays_ns,0.3
+koto_crd,multicycles,-1
+koto_crd,period_ns,0.70922
+koto_crd,power_mw,84.6512
+koto_crd,setup_slack_ns,-0.005791
+koto_crd,synth_cells,14597
+koto_crd,timed_endpoints,24330
+koto_crd,wire_length_um,926521
 koto_lane,bench_lane_throughput_pct,98.7
 koto_lane,bench_read_latency_cycles,6
 koto_lane,bench_workload_end_ns,2466
