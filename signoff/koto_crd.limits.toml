@@ -76,3 +76,8 @@ min = 90
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: 273.13 x 381.24 um, from the lanes at 72% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 104130

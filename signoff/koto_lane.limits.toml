@@ -50,3 +50,8 @@ against = "pin"
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Outline at RTL freeze: 90.40 x 90.45 um, 72% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8177
