@@ -38,9 +38,11 @@ KIT_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 
+LINT_WAIVERS := lint/koto.vlt
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-MULTITOP \
-	  --top-module koto_crd $(RTL_ALL) sim/fakeram_256x64.v $(KIT_CELLS)
+	verilator --lint-only -Wall \
+	  --top-module koto_crd $(LINT_WAIVERS) $(RTL_ALL) sim/fakeram_256x64.v $(KIT_CELLS)
 
 # ------------------------------------------------------------
 # Sign-off: early checks, CI subset and the whole run
