@@ -11,17 +11,31 @@ PENDING     ?= signoff/pending
 # ------------------------------------------------------------
 # Figures of the last stage reached
 # ------------------------------------------------------------
-# A stage counts only if its database is no older than the one before it,
-# so that the leftovers of an earlier run are passed over.
+# A stage counts only if its .done is there and every input in its stamp,
+# from synthesis on, still has the content recorded. Leftovers of an
+# earlier run are passed over that way whatever their file dates, since a
+# stage's stamp holds the database of the stage before it. Settings and
+# tool versions are stamped as text and compared with the current ones.
+# A stage that fails after its stamp changes keeps the .done and database
+# of its last good run, and these still count, so that failure shows only
+# in the flow's own step.
 # $(call flow_figures,LEVEL,SDC,LIBRARIES with CORNER for slow or fast)
 define flow_figures
 	@mkdir -p $(FLOW_CHECKS)/$(1)/flow_checks
-	@-results=$(call layout_results,$(1)); odb=; stage=; \
-	for step in 3_place:place 4_cts:cts 5_route:route 6_final:final; do \
-	  file=$$results/$${step%%:*}.odb; \
-	  if [ -f $$file ] && { [ -z "$$odb" ] || [ ! $$file -ot $$odb ]; }; then odb=$$file; stage=$${step##*:}; fi; \
+	@-results=$(call layout_results,$(1)); stamps=$(BUILD)/$(1); odb=; stage=; \
+	texts=$$(for text in '$(SYNTH_WORDS_$(1))' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)'; do \
+	  printf '%s' "$$text" | sha256sum | cut -c1-64; done); \
+	for step in synth floorplan place:3_place cts:4_cts route:5_route final:6_final; do \
+	  name=$${step%%:*}; \
+	  [ -f $$stamps/$$name.sha ] && [ -f $$stamps/$$name.done ] || break; \
+	  changed=$$(awk '$$2 !~ /^text:/' $$stamps/$$name.sha | sha256sum --check --quiet 2>&1); \
+	  for hash in $$(awk '$$2 ~ /^text:/ { print $$1 }' $$stamps/$$name.sha); do \
+	    echo "$$texts" | grep -qx $$hash || changed="$$changed$$(printf "\n%s: changed" "$$(grep -m1 "^$$hash" $$stamps/$$name.sha | cut -c67-)")"; \
+	  done; \
+	  if [ -n "$$changed" ]; then echo "$(1): $$name stamp no longer matches its inputs"; echo "$$changed" | sed '/^$$/d; s/^/    /'; break; fi; \
+	  case $$step in *:*) file=$$results/$${step##*:}.odb; [ -f $$file ] || break; odb=$$file; stage=$$name;; esac; \
 	done; \
-	if [ -z "$$odb" ]; then echo "$(1) has no placed layout in $$results"; exit 1; fi; \
+	if [ -z "$$odb" ]; then echo "$(1) has no placed layout from the current inputs in $$results"; exit 1; fi; \
 	echo "$(1): checking $$odb"; \
 	spef=; [ $$stage = final ] && spef="KOTO_SPEF=$$results/6_final.spef"; \
 	for corner in slow fast; do \
