@@ -25,6 +25,7 @@ include tools/tools.mk
 -include flow/koto_crd/top.mk
 -include flow/flat.mk
 -include flow/targets.mk
+-include flow/handoff.mk
 -include flow/ci.mk
 
 # ------------------------------------------------------------
@@ -97,7 +98,7 @@ ci:
 # with the launch window, insertion and skew, the scan shift simulation,
 # the summed static IR drop, the SLVT share and the partitions. Every step
 # runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-lane signoff-top flat-timing scan-shift ir-sum vt-share partition-report
+SIGNOFF_STEPS := signoff-lane signoff-top flat-timing launch-window scan-shift ir-sum vt-share partition-report
 
 .PHONY: signoff-lane signoff-top
 

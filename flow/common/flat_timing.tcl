@@ -22,6 +22,112 @@ proc seconds_since {start} {
 }
 
 # ------------------------------------------------------------
+# Launch window figures
+# ------------------------------------------------------------
+# The worst path to one stream pin, taken apart. The clock edge at the pin
+# carries the common-path credit, and the offset is the data's arrival
+# from that edge, before uncertainty.
+proc window_terms {port side} {
+  with_output_to_variable text [list report_checks -to $port -path_delay $side -format full_clock -digits 3]
+  set terms [dict create uncertainty 0.0 crpr 0.0]
+  set part launch
+  foreach line [split $text \n] {
+    if {[regexp {^Startpoint: (\S+)} $line -> from]} {
+      dict set terms from $from
+    } elseif {$part eq "launch" && [regexp {^\s*(-?\d+\.\d+)\s+data arrival time} $line -> time]} {
+      dict set terms arrival $time
+      set part capture
+    } elseif {$part eq "capture" && [regexp {^\s*(-?\d+\.\d+)\s+-?\d+\.\d+\s+clock uncertainty} $line -> delay]} {
+      dict set terms uncertainty $delay
+    } elseif {$part eq "capture" && [regexp {^\s*(-?\d+\.\d+)\s+-?\d+\.\d+\s+clock reconvergence pessimism} $line -> delay]} {
+      dict set terms crpr $delay
+    } elseif {$part eq "capture" && [regexp {^\s*(-?\d+\.\d+)\s+-?\d+\.\d+\s+output external delay} $line -> delay]} {
+      dict set terms external $delay
+    } elseif {$part eq "capture" && [regexp {^\s*(-?\d+\.\d+)\s+data required time} $line -> time]} {
+      dict set terms required $time
+      set part done
+    }
+  }
+  foreach key {from arrival external required} {
+    if {![dict exists $terms $key]} {
+      error "no $key in the $side path to [get_full_name $port]"
+    }
+  }
+  set arrival  [dict get $terms arrival]
+  set required [dict get $terms required]
+  set margin [expr {$side eq "max" ? $required - $arrival : $arrival - $required}]
+  set slack  [get_property $port [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+  if {abs($margin - $slack) > 0.05} {
+    error "the $side path to [get_full_name $port] gives $margin ps, its pin $slack ps"
+  }
+  set edge [expr {$required - [dict get $terms uncertainty] - [dict get $terms external]}]
+  dict set terms offset      [expr {$arrival - $edge}]
+  dict set terms margin      $margin
+  dict set terms window      [expr {abs([dict get $terms external])}]
+  dict set terms uncertainty [expr {abs([dict get $terms uncertainty])}]
+  dict set terms crpr        [expr {abs([dict get $terms crpr])}]
+  return $terms
+}
+
+# Every stream pin of each lane goes to PINS_PATH. The figures come back
+# as names and values.
+proc launch_window {lanes pins_path} {
+  set figures {}
+  set pins [open $pins_path w]
+  puts $pins [format "%-24s %9s %9s %9s %9s %9s %9s" pin late_ps early_ps setup_ps hold_ps offset_max offset_min]
+  foreach lane $lanes {
+    set late  -1e30
+    set early 1e30
+    set late_port  ""
+    set early_port ""
+    set ports [get_ports "lane${lane}_out_data\[*\] lane${lane}_out_valid lane${lane}_out_frame\[*\]"]
+    foreach port $ports {
+      set setup($port) [get_property $port slack_max]
+      set hold($port)  [get_property $port slack_min]
+      if {35.0 - $setup($port) > $late} {
+        set late [expr {35.0 - $setup($port)}]
+        set late_port $port
+      }
+      if {$hold($port) - 35.0 < $early} {
+        set early [expr {$hold($port) - 35.0}]
+        set early_port $port
+      }
+    }
+    if {$late_port eq "" || $early_port eq ""} {
+      error "lane $lane has no timed stream pin"
+    }
+    set late_terms  [window_terms $late_port max]
+    set early_terms [window_terms $early_port min]
+
+    # All pins of a lane share one window and uncertainty, so the worst
+    # paths' terms give every pin's offset.
+    foreach port $ports {
+      set offset_max [expr {[dict get $late_terms window] - [dict get $late_terms uncertainty] - $setup($port)}]
+      set offset_min [expr {$hold($port) - [dict get $early_terms window] + [dict get $early_terms uncertainty]}]
+      puts $pins [format "%-24s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" [get_full_name $port] \
+        [expr {35.0 - $setup($port)}] [expr {$hold($port) - 35.0}] $setup($port) $hold($port) $offset_max $offset_min]
+    }
+
+    set fwd_clk [get_ports lane${lane}_fwd_clk]
+    lappend figures lane${lane}_pins             [llength $ports]
+    lappend figures lane${lane}_late_ps          $late
+    lappend figures lane${lane}_late_pin         [get_full_name $late_port]
+    lappend figures lane${lane}_early_ps         $early
+    lappend figures lane${lane}_early_pin        [get_full_name $early_port]
+    lappend figures lane${lane}_fwd_clk_late_ps  [get_property $fwd_clk arrival_max_rise]
+    lappend figures lane${lane}_fwd_clk_early_ps [get_property $fwd_clk arrival_min_rise]
+    foreach {side terms} [list late $late_terms early $early_terms] {
+      foreach key {offset margin uncertainty window crpr} {
+        lappend figures lane${lane}_${side}_${key}_ps [dict get $terms $key]
+      }
+      lappend figures lane${lane}_${side}_from [dict get $terms from]
+    }
+  }
+  close $pins
+  return $figures
+}
+
+# ------------------------------------------------------------
 # Libraries at one corner
 # ------------------------------------------------------------
 # One corner a session: with several loaded, the latency of each
@@ -48,6 +154,15 @@ link_design koto_crd
 read_spef $::env(KOTO_TOP_SPEF)
 tee -variable sdc_log [list read_sdc $::env(KOTO_SDC)]
 write_sdc $out/top_$mode.sdc
+
+# The launch window as the top's sign-off times it, through the lanes'
+# views, which give no credit for the clock path that the stream and
+# fwd_clk share inside a lane. It is reported beside the flat window.
+set view_window {}
+if {$mode eq "func"} {
+  set_propagated_clock [all_clocks]
+  set view_window [launch_window $lanes $out/launch_window_views.txt]
+}
 
 # ------------------------------------------------------------
 # Flat design
@@ -172,41 +287,17 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $out/hold_paths.t
 # Each stream pin's latest and earliest offset from its laneN_fwd_clk edge
 # at the top's pins, as the window's checks time them, with derates,
 # common-path credit and clock uncertainty. A pin meets the window when
-# both lie within 35 ps.
+# both lie within 35 ps. The worst pin of each side is taken apart into
+# its offset, the uncertainty and the window, read from its path.
 if {$mode eq "func"} {
   puts $report "\n\[launch_window\]"
-  set pins [open $out/launch_window.txt w]
-  puts $pins [format "%-24s %9s %9s %9s %9s" pin late_ps early_ps setup_ps hold_ps]
-  foreach lane $lanes {
-    set late  -1e30
-    set early 1e30
-    set late_pin  ""
-    set early_pin ""
-    set ports [get_ports "lane${lane}_out_data\[*\] lane${lane}_out_valid lane${lane}_out_frame\[*\]"]
-    foreach port $ports {
-      set setup [get_property $port slack_max]
-      set hold  [get_property $port slack_min]
-      set name  [get_full_name $port]
-      puts $pins [format "%-24s %9.1f %9.1f %9.1f %9.1f" $name [expr {35.0 - $setup}] [expr {$hold - 35.0}] $setup $hold]
-      if {35.0 - $setup > $late} {
-        set late [expr {35.0 - $setup}]
-        set late_pin $name
-      }
-      if {$hold - 35.0 < $early} {
-        set early [expr {$hold - 35.0}]
-        set early_pin $name
-      }
-    }
-    set fwd_clk [get_ports lane${lane}_fwd_clk]
-    figure $report lane${lane}_pins             [llength $ports]
-    figure $report lane${lane}_late_ps          $late
-    figure $report lane${lane}_late_pin         $late_pin
-    figure $report lane${lane}_early_ps         $early
-    figure $report lane${lane}_early_pin        $early_pin
-    figure $report lane${lane}_fwd_clk_late_ps  [get_property $fwd_clk arrival_max_rise]
-    figure $report lane${lane}_fwd_clk_early_ps [get_property $fwd_clk arrival_min_rise]
+  foreach {name value} [launch_window $lanes $out/launch_window.txt] {
+    figure $report $name $value
   }
-  close $pins
+  puts $report "\n\[launch_window_views\]"
+  foreach {name value} $view_window {
+    figure $report $name $value
+  }
 }
 
 # ------------------------------------------------------------
