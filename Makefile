@@ -62,31 +62,105 @@ ci-top-signoff:
 	signoff run signoff/koto_crd.toml --only $(CI_CHECKS) -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_crd
 
 ci-lane-early: lane-place
-	signoff run signoff/koto_lane.toml --early $(LANE_PLACED) --out $(CI_DIR)/early/koto_lane
+	signoff run signoff/koto_lane.toml --early $(LANE_PLACED) -j $(NUM_CORES) --out $(CI_DIR)/early/koto_lane
 
 ci-top-early: top-place
-	signoff run signoff/koto_crd.toml --early $(TOP_PLACED) --out $(CI_DIR)/early/koto_crd
+	signoff run signoff/koto_crd.toml --early $(TOP_PLACED) -j $(NUM_CORES) --out $(CI_DIR)/early/koto_crd
 
 # ------------------------------------------------------------
-# CI: every step runs, and the last line counts them
+# CI: the steps side by side, and the last line counts them
 # ------------------------------------------------------------
 # Both levels go through detailed routing and their final views, then
-# the early sign-off checks, equivalence of each
-# level's last netlist, and the gate on the flow's results.
-CI_STEPS := ci-lane-signoff ci-top-signoff lane-views top-final ci-lane-early ci-top-early equiv flow-check
+# the early sign-off checks, equivalence of each level's last netlist and
+# the gate on the flow's results. Lint and the sign-off subsets need no
+# layout, so they run beside the flow from the start.
+CI_STEPS   := lint ci-lane-signoff ci-top-signoff lane-views top-final ci-lane-early ci-top-early equiv flow-check
+CI_RESULTS := $(CI_DIR)/results
 
+# Cores of each step
+# The flow keeps the thread count that its layouts were made with, because
+# the placer's result can change with it. Its stages keep one to five cores
+# busy, so the sign-off subsets take most of the rest.
+CI_CORES_lint            := 1
+CI_CORES_ci-lane-signoff := 3
+CI_CORES_ci-top-signoff  := 7
+CI_CORES_lane-views      := $(NUM_CORES)
+CI_CORES_top-final       := $(NUM_CORES)
+CI_CORES_ci-lane-early   := 2
+CI_CORES_ci-top-early    := 2
+CI_CORES_equiv           := 4
+CI_CORES_flow-check      := 2
+
+# A job of a step: $(call ci_job,RESULT,TARGET,RESULTS NEEDED)
+# RESULT is the step's name, or STEP.place for the placement that a level's
+# step runs first, so that its early check can start before the routing.
+# The job runs TARGET into the step's log unless a result that it needs
+# failed, since its make would then rebuild that stage beside another job.
+define ci_job
+	@step=$(firstword $(subst ., ,$(1))); start=$$(date +%s); missing=; \
+	for need in $(3); do grep -qs "^pass" $(CI_RESULTS)/$$need || missing="$$missing $$need"; done; \
+	if [ -n "$$missing" ]; then echo "$(2) not run, because a job before it failed:$$missing" >> $(CI_DIR)/logs/$$step.log; result=FAIL; \
+	elif $(MAKE) -j1 --no-print-directory $(2) NUM_CORES=$(CI_CORES_$(firstword $(subst ., ,$(1)))) \
+	  >> $(CI_DIR)/logs/$$step.log 2>&1; then result=pass; \
+	else result=FAIL; fi; \
+	echo "$$result $$(( $$(date +%s) - start ))" > $(CI_RESULTS)/$(1)
+endef
+
+# Jobs and their order
+$(CI_RESULTS)/lint:
+	$(call ci_job,lint,lint,)
+
+$(CI_RESULTS)/ci-lane-signoff:
+	$(call ci_job,ci-lane-signoff,ci-lane-signoff,)
+
+$(CI_RESULTS)/ci-top-signoff:
+	$(call ci_job,ci-top-signoff,ci-top-signoff,)
+
+$(CI_RESULTS)/lane-views.place:
+	$(call ci_job,lane-views.place,lane-place,)
+
+$(CI_RESULTS)/lane-views: $(CI_RESULTS)/lane-views.place
+	$(call ci_job,lane-views,lane-views,lane-views.place)
+
+$(CI_RESULTS)/ci-lane-early: $(CI_RESULTS)/lane-views.place
+	$(call ci_job,ci-lane-early,ci-lane-early,lane-views.place)
+
+$(CI_RESULTS)/top-final.place: $(CI_RESULTS)/lane-views
+	$(call ci_job,top-final.place,top-place,lane-views)
+
+$(CI_RESULTS)/top-final: $(CI_RESULTS)/top-final.place
+	$(call ci_job,top-final,top-final,top-final.place)
+
+$(CI_RESULTS)/ci-top-early: $(CI_RESULTS)/top-final.place
+	$(call ci_job,ci-top-early,ci-top-early,top-final.place)
+
+$(CI_RESULTS)/equiv: $(CI_RESULTS)/top-final
+	$(call ci_job,equiv,equiv,lane-views top-final)
+
+# The gate reads whatever stage each level reached, so it only waits.
+$(CI_RESULTS)/flow-check: $(CI_RESULTS)/lane-views $(CI_RESULTS)/top-final
+	$(call ci_job,flow-check,flow-check,)
+
+# Every job starts as soon as its order allows. A step's line adds up the
+# times of its jobs, and a step with no result fails.
 ci:
-	@mkdir -p $(CI_DIR)/logs
+	@rm -rf $(CI_RESULTS) $(CI_DIR)/logs
+	@mkdir -p $(CI_RESULTS) $(CI_DIR)/logs
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_STEPS) x x) $(addprefix $(CI_RESULTS)/,$(CI_STEPS)); \
+	[ ! -d $(CI_RESULTS) ] || echo "$$(( $$(date +%s) - start ))" > $(CI_DIR)/wall_seconds
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/logs/$$step.log 2>&1; then \
-	    echo "$$step: pass ($$(( $$(date +%s) - start )) s)"; passed=$$((passed + 1)); \
+	  set -- $$(cat $(CI_RESULTS)/$$step $(CI_RESULTS)/$$step.* 2>/dev/null \
+	    | awk '{ seconds += $$2; jobs++; if ($$1 != "pass") bad = 1 } END { print (jobs && !bad) ? "pass" : "FAIL", seconds + 0 }'); \
+	  if [ $$1 = pass ]; then \
+	    echo "$$step: pass ($$2 s)"; passed=$$((passed + 1)); \
 	  else \
-	    echo "$$step: FAIL ($$(( $$(date +%s) - start )) s), last lines of $(CI_DIR)/logs/$$step.log:"; \
-	    tail -15 $(CI_DIR)/logs/$$step.log | sed 's/^/    /'; failed=$$((failed + 1)); \
+	    echo "$$step: FAIL ($$2 s), last lines of $(CI_DIR)/logs/$$step.log:"; \
+	    tail -15 $(CI_DIR)/logs/$$step.log 2>/dev/null | sed 's/^/    /'; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	echo "wall time $$(cat $(CI_DIR)/wall_seconds) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -8,8 +8,8 @@
 // ------------------------------------------------------------
 // Kit cell models
 // ------------------------------------------------------------
-// Read only for the clock gate and clock mux wrappers. Their timing checks
-// sit in specify blocks, which lint does not model.
+// Read only for the cells that the clock wrappers instantiate. Their timing
+// checks sit in specify blocks, which lint does not model.
 lint_off -rule SPECIFYIGN -file "*/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 lint_off -rule SPECIFYIGN -file "*/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 lint_off -rule SPECIFYIGN -file "*/asap7sc7p5t_AO_RVT_TT_201020.v"
