@@ -16,56 +16,120 @@ blocks in 32 SRAM macros, written through a fill port on its west edge,
 and four lanes that send the decoded and corner-turned samples east to the
 Doppler FFT cluster, each on its own forwarded clock. The FFT cluster
 sits 2 mm east on a clock tree that is not balanced against Koto-CRD's,
-and returns credits to each lane on a clock of its own. The ports and
-registers are specified in the Koto-CRD interface, and the design in the
-Koto-CRD datasheet.
+and returns credits to each lane on a clock of its own.
 
-2 Clocks
+The block is a hard macro of 273.132 x 381.24 um in ASAP7, routed on M1 to
+M7, with the four lane partitions stacked along its east edge. The ports
+and registers are specified in the Koto-CRD interface, and the design,
+floorplan and budgets in the Koto-CRD datasheet. Koto-CRD is not signed
+off yet, and the items still open are listed in section 11.
+
+2 Pins
+======
+
+Every signal pin lies on M4 at the west or east die edge. The pins are
+listed below by edge, from south to north, with their span in um from the
+die's south edge.
+
+====  =================================================  ======  ================  ==================================
+Edge  Ports                                              Layer   Span (um)         Placement
+====  =================================================  ======  ================  ==================================
+west  scan_in and scan_out 8 to 15 (lane 0)              M4      4.3 to 9.4        opposite lane 0's scan pins
+west  scan_clk, scan_mode, scan_en, scan_in and          M4      12.5 to 96.8      test band
+      scan_out 0 to 7
+west  scan_in and scan_out 16 to 23 (lane 1)             M4      99.8 to 104.9     opposite lane 1's scan pins
+west  core_clk, core_rst_n                               M4      109.4 to 109.5    below the fill port
+west  fill_valid, fill_ready, fill_addr, fill_data       M4      111.0 to 192.2    between lanes 1 and 2
+west  scan_in and scan_out 24 to 31 (lane 2)             M4      195.3 to 200.4    opposite lane 2's scan pins
+west  cfg_clk, cfg_rst_n                                 M4      204.4 to 204.9    below the AXI4-Lite slave
+west  s_axi_*                                            M4      206.5 to 287.7    between lanes 2 and 3
+west  scan_in and scan_out 32 to 39 (lane 3)             M4      290.7 to 295.9    opposite lane 3's scan pins
+east  lane0_out_*, lane0_fwd_clk, lane0_credit,          M4      4.5 to 90.0       opposite lane 0
+      lane0_ret_rst_n, lane0_ret_clk
+east  lane1_* as lane 0                                  M4      99.9 to 185.5     opposite lane 1
+east  lane2_* as lane 0                                  M4      195.4 to 281.0    opposite lane 2
+east  lane3_* as lane 0                                  M4      290.9 to 376.4    opposite lane 3
+face  VDD, VSS                                           M7      full height       25 straps of each net, section 8
+====  =================================================  ======  ================  ==================================
+
+Within each lane's east group the 128 data bits fill most of the span,
+with valid, fwd_clk and the two framing bits among them at mid-height, and
+the four credit bits, ret_rst_n and ret_clk lie at the north end. Every east port
+stands at the height of the lane pin that it serves, with one buffer of
+the same cell for every stream bit and fwd_clk of a lane, so the wires
+from the pins to the FFT cluster should be matched per lane.
+
+3 Clocks
 ========
 
 The clocks that the SoC supplies or receives are listed below with what
 each needs from the SoC.
 
-==============  ================================  ==============================================
-Clock           Source                            Needs
-==============  ================================  ==============================================
-core_clk        SoC PLL                           1.41 GHz, reference for cfg_clk and the lanes
-cfg_clk         clock controller, same PLL        705 MHz, rising with every second core_clk rise
-laneN_ret_clk   FFT cluster, one a lane           705 MHz, any phase, may stop
-laneN_fwd_clk   Koto-CRD lane N                   routed with lane N's data to the FFT cluster
-scan_clk        test port                         200 MHz, used only with scan_mode at 1
-==============  ================================  ==============================================
+==============  ================================  ==================================================
+Clock           Source                            What the SoC provides
+==============  ================================  ==================================================
+core_clk        SoC PLL                           709.22 ps (1.41 GHz), the reference clock
+cfg_clk         clock controller, same PLL        1,418.44 ps, rising with every second core_clk
+                                                  rising edge at the pins
+laneN_ret_clk   FFT cluster, one a lane           1,418.44 ps, any phase to core_clk, may stop
+laneN_fwd_clk   Koto-CRD lane N, output           routed with lane N's stream to the FFT cluster
+scan_clk        test port                         5,000 ps (200 MHz), in the shift mode only
+==============  ================================  ==================================================
 
-cfg_clk must be a divided copy of core_clk from the same PLL, with its
-rising edges aligned to every second rising edge of core_clk, since every
-path between the two is timed as synchronous. The AXI4-Lite port is timed
-on cfg_clk, so the SoC's AXI fabric must run on that clock or its phase at
-the boundary. laneN_ret_clk is treated as asynchronous to core_clk, and
-only a Gray count crosses. In functional operation scan_mode and scan_en
-must be 0.
+cfg_clk must be a divided copy of core_clk from the same PLL. The
+constraints place its rising edges at the pins on every second rising
+edge of core_clk and time every path between the two as synchronous, so
+an offset between the two pins is not covered and takes slack from those
+paths. The AXI4-Lite port is timed on cfg_clk, so the SoC's AXI fabric
+must run on cfg_clk or on a clock of the same phase at the boundary.
 
-3 Resets
-========
+laneN_ret_clk is asynchronous to core_clk, and only a Gray count crosses.
+It may stop at any time, and a stopped ret_clk only stops that lane's
+credits.
 
-All three kinds of reset are active low, asserted asynchronously and
-released through synchronizers inside Koto-CRD, so the SoC need not
-synchronize them. At power-up core_rst_n, cfg_rst_n and every
-laneN_ret_rst_n must be asserted together, and they can then be released in
-any order. Each must be held for at least 16 core_clk cycles, and
-laneN_ret_rst_n also for 4 laneN_ret_clk cycles while that clock runs
-(Koto-CRD interface, section 1). core_clk must run during every reset.
+The modes are functional and scan shift. In the functional mode
+scan_mode and scan_en must be 0 and scan_clk must be held low. In the
+shift mode scan_mode and scan_en are 1, the clock muxes put scan_clk on
+every domain, and core_clk, cfg_clk and every laneN_ret_clk must be held
+low. The 40 chains are listed in the Koto-CRD interface, section 2.5.
 
-laneN_ret_rst_n resets the credit link of lane N at both ends. The FFT
-cluster must hold its credit count for that lane at 0 while the reset is
-asserted and must drop a partial burst that the reset cuts off, since the
-lane sends that burst again from its first beat. After a core reset a lane
-sends nothing until its laneN_ret_rst_n has been asserted, because only
-that reset returns both ends to a known count. The SoC should therefore
-reset the credit link whenever it resets the core, and STATUS.WAIT_RET
-shows which lanes still wait for it. What each reset alone does is given
-in the Koto-CRD interface, section 5.3.
+4 Port budgets
+==============
 
-4 Forwarded-clock interface
+The port budgets of the constraints are listed below, in ps at the pins.
+An input delay is the time that the SoC takes from the clock edge to the
+pin, and an output delay the time that the SoC needs from the pin to its
+capturing edge. For core_clk, cfg_clk and scan_clk the budgets count from
+the mean arrival of that clock at Koto-CRD's registers, so the SoC must
+balance its own tree to Koto-CRD's insertion delay (section 10). The
+stream and credit budgets count from laneN_fwd_clk and laneN_ret_clk at
+their pins.
+
+=====================================  ==============  ==========  =========  ==========================================
+Ports                                  Clock           Max delay   Min delay  SoC's side
+=====================================  ==============  ==========  =========  ==========================================
+fill_valid, fill_addr, fill_data       core_clk        320         0          arrive within 320 ps of the edge
+fill_ready                             core_clk        320         0          320 ps from the pin to the capture flop
+s_axi_* inputs                         cfg_clk         570         0          arrive within 570 ps of the edge
+s_axi_* outputs                        cfg_clk         570         0          570 ps from the pin to the capture flop
+scan_in, scan_out, functional mode     core_clk        350         0          hold, and setup on the cfg_clk chain
+laneN_credit                           laneN_ret_clk   1,018.44    400        stable 400 ps before to 400 ps after
+                                                                              each rising edge
+laneN_out_*                            laneN_fwd_clk   -35         35         every bit within 35 ps of its edge
+every port but credits, shift mode     scan_clk        1,000       0          arrive or capture within 1,000 ps
+core_rst_n, cfg_rst_n,                 none            --          --         asynchronous, no timing window
+laneN_ret_rst_n
+=====================================  ==============  ==========  =========  ==========================================
+
+A min delay of 0 means that the SoC's data may change at the clock edge
+and not before it. The SoC's side of these paths must assume the same
+conditions as Koto-CRD's own: setup uncertainty of 20 ps on core_clk and
+40 ps on cfg_clk, 8 ps of hold uncertainty, and one flat 5% derate late
+and early on every delay. Every input is driven in the constraints by a
+BUFx4 (RVT) and every output loads 10 fF, so a stronger load or weaker
+driver at the SoC's side must be checked in its own timing.
+
+5 Forwarded-clock interface
 ===========================
 
 Each lane sends 128 data bits, a valid bit and two framing bits, single
@@ -89,105 +153,181 @@ between each bit and its forwarded clock, the duty-cycle error of
 laneN_fwd_clk and the setup and hold of the capture flops, must fit within
 that room on each side. The lanes are not aligned with one another. Each
 lane's data must be captured with its own laneN_fwd_clk and moved into the
-FFT cluster's clock domain there.
+FFT cluster's clock domain there. laneN_out_data and laneN_out_frame are 0
+in every cycle in which laneN_out_valid is 0.
 
-5 Credits
+6 Credits
 =========
 
 The FFT cluster returns one credit for each burst that it frees, as a
 4-bit Gray count on laneN_credit. The count steps at most once a cycle of
 laneN_ret_clk, wraps from 15 to 0 and must be stable from 400 ps before to
 400 ps after each rising edge of laneN_ret_clk, so it is best changed near
-the falling edge.
+the falling edge. It must be 0 while laneN_ret_rst_n is asserted.
 
 LANEn_CREDITS.INIT_CREDITS tells lane n how many bursts the FFT cluster can
-hold for it, from 1 to 15. A burst is eight beats of 128 bits. The lane
-loads the count after each credit-link reset, at its next start if it is
-idle. Full throughput needs at least 6 credits, and the round trip that six
-credits allow is derived in the Koto-CRD datasheet, section 8.5. Fewer
-credits are legal and slow the lane down.
+hold for it, from 1 to 15. It reads 8 after a cfg reset, and a value of 0
+acts as 1. A burst is eight beats of 128 bits. The lane loads the count
+after each credit-link reset, at once if it is running and at its next
+start if it is idle, so a value written after the resets is used. Full
+throughput needs at least 6 credits, and the round trip that six credits
+allow is derived in the Koto-CRD datasheet, section 8.5. Fewer credits are
+legal and slow the lane down.
 
-6 Fill port
-===========
+7 Resets
+========
 
-The fill port writes two blocks a beat. The block of chirp c and range
-block rb lies at slab address a = c * R + rb, and beat f carries blocks 2f
-and 2f+1, so a whole slab is 2,048 beats. Filled at one beat a cycle, a
-slab takes 2,048 core_clk cycles (1.45 us), and at one beat in four it
-takes 5.81 us. fill_ready is 0 only during and just after a core reset,
-since the fill port has priority over the lanes at the banks.
+All three kinds of reset are active low, asserted asynchronously and
+released through synchronizers inside Koto-CRD, so the SoC need not
+synchronize them. At power-up core_rst_n, cfg_rst_n and every
+laneN_ret_rst_n must be asserted together, and they can then be released
+in any order. Each must be held for at least 16 core_clk cycles, and
+laneN_ret_rst_n also for 4 laneN_ret_clk cycles while that clock runs
+(Koto-CRD interface, section 1). core_clk must run during every reset, and
+cfg_clk during cfg_rst_n, because the synchronous logic takes its reset
+through a synchronizer on its own clock. laneN_ret_clk may be stopped.
 
-The lanes' throughput is specified with the fill port writing one beat in
-four. Faster filling is allowed but takes bank cycles from the lanes.
-Blocks should be written before the lane that reads them starts, or into a
-part of the slab that no running lane reads. A block written while a lane
-reads it is returned whole, either old or new, and the order is not
-defined (Koto-CRD interface, section 5.1).
+The effect of each reset asserted alone is listed below. The full rules
+are given in the Koto-CRD interface, section 5.3.
 
-7 Configuration sequence
-========================
+=================  ===================================================================
+Reset              Effect seen by the SoC
+=================  ===================================================================
+core_rst_n         fill_ready falls at once and rises two or three core_clk edges
+                   after release. The slab and the registers keep their content.
+                   Every lane sets STATUS.WAIT_RET and sends nothing until its
+                   laneN_ret_rst_n has been asserted.
+cfg_rst_n          The AXI4-Lite readies and valids fall at once and a transfer in
+                   progress is dropped. The registers take their reset values, so
+                   ENABLE is cleared and every lane stops after its burst in progress.
+laneN_ret_rst_n    Lane N stops sending at once, mid-burst if need be, and sends that
+                   burst again from its first beat after release. Its credit count
+                   reloads from INIT_CREDITS (section 6), and WAIT_RET of lane N falls.
+=================  ===================================================================
 
-A lane is configured and started in the order listed below.
+The FFT cluster must hold its credit count for a lane at 0 while that
+lane's ret reset is asserted and must drop a partial burst that the reset
+cuts off. After a core reset alone a lane cannot know how many bursts the
+FFT cluster still holds, so the SoC should reset the credit link whenever
+it resets the core. STATUS.WAIT_RET shows which lanes still wait for it.
 
-1. Write GEOMETRY with RANGE_LOG2 for the slab's layout.
-2. Write LANEn_RANGE with FIRST_BLOCK and BLOCK_COUNT for each lane.
-3. Write LANEn_CREDITS with the number of bursts the FFT cluster holds for
-   each lane.
-4. Write CONTROL with ENABLE set for the lanes to start.
+8 Power grid
+============
 
-Each write is answered before the next is issued, and a value reaches the
-lanes three to five core_clk cycles after the edge that raises its response.
-The lanes therefore see every value of steps 1 to 3 before ENABLE. A lane
-whose STATUS.WAIT_RET is 1 starts only once its credit-link reset has been
-asserted and released.
-STATUS.DONE rises when the lane has sent its sweep. ENABLE must then be
-cleared before the lane can start again.
+Koto-CRD has one supply, VDD and VSS, with no power domains. The top lays
+an M6 and M7 mesh over the whole die, SRAM field and lanes included, and
+its supply pins are the M7 straps of that mesh. The straps are listed
+below, with x in um from the die's west edge.
 
-To stop a lane, clear its ENABLE bit. The lane finishes the burst in
-progress, discards everything else of the sweep, and clears STATUS.BUSY
-when it is idle. New values of GEOMETRY and LANEn_RANGE can then be
-written, and setting ENABLE again starts a fresh sweep from the first
-group. A write to these registers while the lane runs takes effect only
-at its next start. CONTROL holds the ENABLE bits of all four lanes, so a
-change to one lane must keep the others' bits.
+===========  =====  ===========  ==============  ========  ===============
+Net          Layer  Straps       First strap x   Pitch     Width
+===========  =====  ===========  ==============  ========  ===============
+VDD          M7     25           4.928           10.8 um   0.288 um
+VSS          M7     25           4.160           10.8 um   0.288 um
+===========  =====  ===========  ==============  ========  ===============
 
-8 Hand-off views
-================
+Each strap runs vertically over the full height of the die. The SoC's
+grid meets them from M8, with V7 cuts where its horizontal straps cross
+them. The static IR analysis holds every M7 strap at the ideal supply over
+its length, so the SoC must join all 50 straps, at an M8 pitch fine enough
+that the drop along a strap stays within the SoC's own share. Inside the
+block, M5 straps over each SRAM column join the macros' M4 supply stripes
+to the M6 mesh, and the M7 straps join the lanes' M6 supply pins
+(Koto-CRD datasheet, section 7.3).
 
-``make handoff`` builds the views listed below for both levels from a
-clean checkout and writes them to build/handoff/LEVEL/, where LEVEL is
-koto_crd or koto_lane. The SoC needs only the top's views. The lane's
-views are included for flat timing across the hierarchy.
+9 IR drop and layers above the block
+====================================
 
-=====================  ===============================  ===================================
-View                   File                             Use
-=====================  ===============================  ===================================
-layout                 LEVEL.gds                        tape-out merge
-abstract               LEVEL.lef                        SoC floorplan and routing
-timing, SS and FF      LEVEL.ss.lib, LEVEL.ff.lib       SoC timing with Koto-CRD as a macro
-netlist                LEVEL.v                          SoC netlist and equivalence
-parasitics             LEVEL.spef                       flat timing across the hierarchy
-constraints, func      LEVEL.func.sdc                   functional mode
-constraints, shift     LEVEL.shift.sdc                  scan shift mode
-launch window, SS, FF  koto_crd.launch.rpt              lane outputs against +/-35 ps
-=====================  ===============================  ===================================
-
-The top's supply pins are its M7 straps. Its lane outputs and credit
-inputs lie on the east edge and everything else on the west edge.
-
-9 Power and IR drop
-===================
-
-Static IR drop is held to 3% of the supply a rail inside Koto-CRD,
-measured from its M7 supply straps. The drops of the two levels add, so
-the limit is shared as 2.0% in the top's grid and 1.0% inside each lane.
-The drop in the SoC's grid above the straps is outside this budget.
+The static IR limit is 3% of the supply a rail inside Koto-CRD, measured
+from its M7 straps. The drops of the two levels add, because a lane's
+grid hangs from the top's, so the limit is shared as 2.0% in the top's
+grid and 1.0% inside each lane, and the summed drop is checked apart
+(Koto-CRD datasheet, section 8.4). The drop in the SoC's grid down to the
+M7 straps is outside this budget and adds to it. The figures are listed
+in section 10.
 
 For the IR analysis each SRAM macro is counted at 3 mW when it is read
 every cycle, an estimate. The macro clocks are gated by chip enable, so
-the field draws power in proportion to its accesses. Four lanes at full
-rate and the fill port at one beat in four make about five macro accesses
-a cycle, counting a write as a read. That gives about 15 mW for the field,
-an estimate, against 96 mW if all 32 macros were clocked every cycle. The
-power of the logic comes from the activity of the sustained workload and
-is to be measured.
+the field draws power in proportion to its accesses, and the power of the
+sustained workload, SRAM share included, comes from a macro model without
+power data and is an estimate.
+
+Koto-CRD routes signals on M2 to M7, and its grid uses M1, M2 and M5 to
+M7, so the SoC must not route over it below M8. M8 and M9 are free above the whole
+block, for the SoC's grid and its wires.
+
+10 Measured figures
+===================
+
+The figures that the SoC needs from the layouts are listed below, each
+with the run that made it. The runs are recorded in the Koto-CRD runs
+document, and this table is the one place in these notes where they are
+given. Timing is at SS (0.63 V, 100 C) with the 5% derate unless marked.
+
+===========================================  ==============================  ====================================
+Figure                                       Value                           Run
+===========================================  ==============================  ====================================
+register-to-register setup, flat             +5.4 ps                         flat timing on top-final-15
+register-to-register hold, flat              +3.9 ps                         flat timing on top-final-15
+launch window at the pins, flat              -31.1 to +26.0 ps SS,           flat timing on top-final-15
+                                             -20.3 to +14.9 ps FF
+launch window through the lanes' views       -5.8 ps setup, -10.8 ps hold    top-signoff-3
+shift-mode hold at FF                        -9.1 ps (-7.3 ps flat)          top-signoff-3, flat timing
+core_clk arrival at the top's registers      393 ps SS, 252 ps FF            top-signoff-3
+cfg_clk arrival at the top's registers       427 ps SS, 235 ps FF            top-signoff-3
+laneN_fwd_clk from the core_clk pin          at most 563.1 ps SS             flat timing on top-final-15
+static IR drop, top grid                     1.30% VDD, 1.11% VSS            top-signoff-3
+static IR drop, lane grid                    0.32% VDD, 0.36% VSS            lane-signoff-4
+static IR drop, summed                       1.62% VDD, 1.47% VSS            ir-sum on the two runs above
+power on the sustained workload              84.7 mW, 61.7 mW of it SRAM     top-signoff-3
+                                             (estimate)
+die                                          273.132 x 381.24 um             top-final-15
+===========================================  ==============================  ====================================
+
+11 Views and open items
+=======================
+
+``make handoff`` writes the views listed below for both levels into
+build/handoff from the final layouts, and ``make launch-window`` writes
+the launch window report into build/launch_window. The SoC needs only those of
+``koto_crd``. The lane's views serve flat timing across the hierarchy.
+
+=====================  =======================================  ====================================
+View                   File                                     Use
+=====================  =======================================  ====================================
+layout                 koto_crd.gds                             tape-out merge
+abstract               koto_crd.lef                             SoC floorplan and routing
+timing                 koto_crd_slow.lib, _typical, _fast       SoC timing with Koto-CRD as a macro
+netlist                koto_crd.v                               SoC netlist and equivalence
+parasitics             koto_crd_slow.spef, _typical, _fast      flat timing across the hierarchy
+constraints            koto_crd.func.sdc, koto_crd.shift.sdc    both modes
+launch window          launch_window.txt, launch_window.json    each lane at SS and FF against 35 ps
+=====================  =======================================  ====================================
+
+The views carry the caveats listed below.
+
+- The SRAM macro has a typical view only. Every path that touches it
+  takes a 10% derate in place of 5%, and its timing, the block's power and
+  the IR drop are estimates.
+- A lane's timing view gives no credit for the clock path that its stream
+  and laneN_fwd_clk share inside the lane. Timed through the views, the
+  stream misses the window (section 10), while flat timing across both
+  levels meets it, so the launch window report is the figure to use.
+- The static IR figures assume ideal supplies on the M7 straps
+  (section 8).
+- The DRC deck ran on a sample of the die's windows, and the LVS check
+  traced the metal to the cells' and macros' pins without extracting
+  devices, since the PDK has no LVS deck.
+
+The items still open in the sign-off pending list are these:
+
+- the launch window through the lanes' views, above;
+- shift-mode hold at two lanes' scan inputs, which the routed repair does
+  not mend because it runs in the functional mode only;
+- 14 pins over the 320 ps slew limit at SS, the worst 526 ps;
+- s_axi_rdata[12] without its port buffer;
+- 30 configuration cells outside their placement fence.
+
+The lane's whole sign-off run passed before the testbench gained its last
+tests, and was not run again with them. The lane's layout has not changed
+since.
