@@ -3,12 +3,13 @@
 # Launch window report and hand-off views of both levels
 # ============================================================
 
-.PHONY: launch-window launch-window-negative launch-window-table
+.PHONY: launch-window launch-window-negative launch-window-table handoff
 
 # Name and commit of the layout run that the report and views describe.
 # make signoff lays out both levels from the checkout, hence its commit.
-RUN_NAME   ?= local
-RUN_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo +changes)
+CHECKOUT_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD || echo +changes)
+RUN_NAME       ?= local
+RUN_COMMIT     ?= $(CHECKOUT_COMMIT)
 
 WINDOW = $(BUILD)/launch_window
 
@@ -29,7 +30,7 @@ launch-window: $(FLAT_INPUTS)
 	    tail -10 $(WINDOW)/func_$${corner}.log | sed 's/^/    /'; exit 1; \
 	  fi; \
 	done
-	$(PYTHON) scripts/launch_window.py --reports $(WINDOW) --run $(RUN_NAME) --commit $(RUN_COMMIT) --out $(WINDOW)
+	$(PYTHON) scripts/launch_window.py --reports $(WINDOW) --run "$(RUN_NAME)" --commit "$(RUN_COMMIT)" --out $(WINDOW)
 
 # The table goes into the README and the run table between their marker
 # lines.
@@ -70,3 +71,77 @@ launch-window-negative:
 	$(call window_case,late_over,fast,sed -i -e '/^\[launch_window\]/$(flat_comma)/^$$/{s/^\(lane2_late_offset_ps *\)[^ ]*$$/\135.0/;s/^\(lane2_late_margin_ps *\)[^ ]*$$/\1-1.0/}',1,^lane2 +FF .* -1.0  MISS)
 	$(call window_case,window_narrowed,slow,sed -i -e '0$(flat_comma)/^lane0_early_window_ps/s/^\(lane0_early_window_ps *\)[^ ]*$$/\130.0/',1,lane0 SS flat early: window 30 ps)
 	$(call window_case,late_inside,fast,sed -i -e '/^\[launch_window\]/$(flat_comma)/^$$/{s/^\(lane2_late_offset_ps *\)[^ ]*$$/\133.9/;s/^\(lane2_late_margin_ps *\)[^ ]*$$/\10.1/}',0,^launch window: PASS)
+
+# ------------------------------------------------------------
+# Hand-off views of both levels
+# ------------------------------------------------------------
+# Everything is written from the final databases of both levels into
+# build/handoff, which is never committed. Logs, stamps and the views'
+# constraints stay in build/handoff_work.
+HANDOFF         = $(BUILD)/handoff
+HANDOFF_WORK    = $(BUILD)/handoff_work
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_LEVELS  = koto_lane koto_crd
+
+HANDOFF_ODB_koto_lane = $(LANE_RUN)/6_final.odb
+HANDOFF_ODB_koto_crd  = $(TOP_RUN)/6_final.odb
+
+# Liberty of what a level instantiates, CORNER standing for the corner
+HANDOFF_LIBS_koto_lane =
+HANDOFF_LIBS_koto_crd  = $(RAM_LIB) $(HANDOFF)/koto_lane_CORNER.lib
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
+                  $(foreach mode,func shift,$(level).$(mode).sdc))
+
+# $(call handoff_session,LOG,SCRIPT,VARIABLES)
+handoff_session = $(3) $(call layout_script,$(2)) > $(HANDOFF_WORK)/$(1).log 2>&1 \
+  || { tail -30 $(HANDOFF_WORK)/$(1).log; exit 1; }
+
+handoff: override NUM_CORES = 4
+handoff: $(HANDOFF_WORK)/sdc.done
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --run "$(RUN_NAME)" --commit "$(RUN_COMMIT)" \
+	  --handoff-commit "$(CHECKOUT_COMMIT)" $(HANDOFF_FILES)
+
+# GDS and netlists as the layout wrote them
+$(HANDOFF_WORK)/layout.done: $(HANDOFF_ODB_koto_lane) $(HANDOFF_ODB_koto_crd)
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	cp $(LANE_RUN)/6_final.gds $(HANDOFF)/koto_lane.gds
+	cp $(LANE_RUN)/6_final.v   $(HANDOFF)/koto_lane.v
+	cp $(TOP_RUN)/6_final.gds  $(HANDOFF)/koto_crd.gds
+	cp $(TOP_RUN)/6_final.v    $(HANDOFF)/koto_crd.v
+	@touch $@
+
+# Parasitics of each level, one extraction for every corner
+$(HANDOFF_WORK)/spef.done: $(HANDOFF_WORK)/layout.done flow/common/extract.tcl
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_session,extract_$(level),flow/common/extract.tcl,\
+	  KOTO_ODB=$(HANDOFF_ODB_$(level)) KOTO_OUT=$(HANDOFF) KOTO_CORNERS="$(HANDOFF_CORNERS)");)
+	@touch $@
+
+# LEF and Liberty of each level, one corner a session, from an SDC without
+# the driving cells. The lane's view holds both modes, as the top reads
+# it, and the top's holds the functional mode.
+$(HANDOFF_WORK)/views.done: $(HANDOFF_WORK)/spef.done flow/common/abstract.tcl $(SYNTH_SDC_koto_lane) \
+                            flow/koto_lane/views.sdc $(SYNTH_SDC_koto_crd)
+	$(call lane_views_sdc,$(HANDOFF_WORK))
+	grep -v set_driving_cell $(SYNTH_SDC_koto_crd) > $(HANDOFF_WORK)/koto_crd.views.sdc
+	grep -q create_clock $(HANDOFF_WORK)/koto_crd.views.sdc
+	$(foreach level,$(HANDOFF_LEVELS),for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,views_$(level)_$$corner,flow/common/abstract.tcl,\
+	    KOTO_ODB=$(HANDOFF_ODB_$(level)) KOTO_SDC=$(HANDOFF_WORK)/$(level).views.sdc KOTO_CORNER=$$corner \
+	    KOTO_SPEF=$(HANDOFF)/$(level)_$$corner.spef KOTO_OUT=$(HANDOFF) \
+	    KOTO_EXTRA_LIBS="$(subst CORNER,$$corner,$(HANDOFF_LIBS_$(level)))"); \
+	done;)
+	@touch $@
+
+# Constraints of both modes as read on each final layout at SS
+$(HANDOFF_WORK)/sdc.done: $(HANDOFF_WORK)/views.done flow/common/handoff_sdc.tcl $(SYNTH_SDC_koto_lane) \
+                          $(SYNTH_SDC_koto_crd) constraints/koto_lane.shift.sdc constraints/koto_crd.shift.sdc
+	$(foreach level,$(HANDOFF_LEVELS),for mode in func shift; do \
+	  $(call handoff_session,sdc_$(level)_$$mode,flow/common/handoff_sdc.tcl,\
+	    KOTO_ODB=$(HANDOFF_ODB_$(level)) KOTO_SDC=constraints/$(level).$$mode.sdc KOTO_MODE=$$mode \
+	    KOTO_SPEF=$(HANDOFF)/$(level)_slow.spef KOTO_OUT=$(HANDOFF) \
+	    KOTO_EXTRA_LIBS="$(subst CORNER,slow,$(HANDOFF_LIBS_$(level)))"); \
+	done;)
+	@touch $@
+

@@ -17,6 +17,13 @@ source $::env(KOTO_ROOT)/flow/common/libraries.tcl
 foreach library [kit_libraries [dict get {slow SS typical TT fast FF} $corner]] {
   read_liberty $library
 }
+
+# Macros and blocks of a level that holds them, at the same corner
+if {[info exists ::env(KOTO_EXTRA_LIBS)]} {
+  foreach library $::env(KOTO_EXTRA_LIBS) {
+    read_liberty $library
+  }
+}
 read_db $::env(KOTO_ODB)
 read_sdc $::env(KOTO_SDC)
 source $platform/setRC.tcl
