@@ -3,7 +3,7 @@
 # Launch window report and hand-off views of both levels
 # ============================================================
 
-.PHONY: launch-window launch-window-negative launch-window-table handoff
+.PHONY: launch-window launch-window-negative launch-window-table handoff view-check
 
 # Name and commit of the layout run that the report and views describe.
 # make signoff lays out both levels from the checkout, hence its commit.
@@ -145,3 +145,29 @@ $(HANDOFF_WORK)/sdc.done: $(HANDOFF_WORK)/views.done flow/common/handoff_sdc.tcl
 	done;)
 	@touch $@
 
+# ------------------------------------------------------------
+# Top's view against its layout
+# ------------------------------------------------------------
+# The top's Liberty view stands in a wrapper with the top's ports, and
+# both designs read the functional constraints, less the lines on the
+# top's inner pins, at each corner alone.
+VIEW_CHECK = $(BUILD)/view_check
+
+# $(call view_session,KIND,CORNER,NETLIST)
+view_session = KOTO_KIND=$(1) KOTO_CORNER=$(2) KOTO_OUT=$(VIEW_CHECK) KOTO_NETLIST=$(3) \
+  KOTO_LANE_VIEW=$(HANDOFF)/koto_lane_$(2).lib KOTO_TOP_VIEW=$(HANDOFF)/koto_crd_$(2).lib \
+  KOTO_SPEF=$(HANDOFF)/koto_crd_$(2).spef KOTO_SDC=$(VIEW_CHECK)/koto_crd.view_check.sdc \
+  $(call layout_script,flow/common/view_check.tcl) > $(VIEW_CHECK)/$(1)_$(2).log 2>&1 \
+  || { tail -30 $(VIEW_CHECK)/$(1)_$(2).log; exit 1; }
+
+view-check: override NUM_CORES = 4
+view-check: $(HANDOFF_WORK)/sdc.done flow/common/view_check.tcl scripts/view_wrapper.py scripts/view_check.py
+	@rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)
+	$(PYTHON) scripts/view_wrapper.py --netlist $(HANDOFF)/koto_crd.v --module koto_crd \
+	  --wrapper koto_crd_view_check --out $(VIEW_CHECK)/koto_crd_view_check.v
+	grep -v "get_pins u_lane" $(SYNTH_SDC_koto_crd) > $(VIEW_CHECK)/koto_crd.view_check.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call view_session,layout,$$corner,$(HANDOFF)/koto_crd.v); \
+	  $(call view_session,view,$$corner,$(VIEW_CHECK)/koto_crd_view_check.v); \
+	done
+	$(PYTHON) scripts/view_check.py --folder $(VIEW_CHECK) --corners $(HANDOFF_CORNERS)
