@@ -86,6 +86,10 @@ HANDOFF_LEVELS  = koto_lane koto_crd
 HANDOFF_ODB_koto_lane = $(LANE_RUN)/6_final.odb
 HANDOFF_ODB_koto_crd  = $(TOP_RUN)/6_final.odb
 
+# The layouts are brought up to date first. HANDOFF_LAYOUTS= takes the
+# databases in BUILD as they stand, such as a copy of a finished run.
+HANDOFF_LAYOUTS ?= $(LANE)/views.done $(TOP)/final.done
+
 # Liberty of what a level instantiates, CORNER standing for the corner
 HANDOFF_LIBS_koto_lane =
 HANDOFF_LIBS_koto_crd  = $(RAM_LIB) $(HANDOFF)/koto_lane_CORNER.lib
@@ -104,8 +108,9 @@ handoff: $(HANDOFF_WORK)/sdc.done
 	  --handoff-commit "$(CHECKOUT_COMMIT)" $(HANDOFF_FILES)
 
 # GDS and netlists as the layout wrote them
-$(HANDOFF_WORK)/layout.done: $(HANDOFF_ODB_koto_lane) $(HANDOFF_ODB_koto_crd)
+$(HANDOFF_WORK)/layout.done: $(HANDOFF_LAYOUTS) $(wildcard $(HANDOFF_ODB_koto_lane) $(HANDOFF_ODB_koto_crd))
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	test -f $(HANDOFF_ODB_koto_lane) && test -f $(HANDOFF_ODB_koto_crd)
 	cp $(LANE_RUN)/6_final.gds $(HANDOFF)/koto_lane.gds
 	cp $(LANE_RUN)/6_final.v   $(HANDOFF)/koto_lane.v
 	cp $(TOP_RUN)/6_final.gds  $(HANDOFF)/koto_crd.gds
