@@ -35,17 +35,17 @@ covers it.
      - The banks are simulated with the project's own model, in which a
        write replaces the word and the output is unknown after a cycle
        without chip enable.
-     - +test=refill, passing on the RTL and in the sign-off command's
-       gate-level runs of both levels
+     - +test=refill, passing on the RTL and in the gate-level runs of
+       lane-signoff-4 and top-signoff-3
    * - R2
      - A 1,024-bit tile of 32 samples does not split into groups of 5, 6
        or 7 chirps. At N = 6 and r = 9 a lane runs at 67% of peak.
      - medium
      - NUM_DECODERS is built for 8 and 4 only. The N = 4 tile holds eight
        range bins of four chirps.
-     - +test=workload at N = 8, 98.7% (sign-off bench), and the bench's
-       N = 4 build (make bench-n4) with decode, malformed, reset_ret and
-       workload, 100%
+     - +test=workload at N = 8, 98.7% for the lowest lane (top-signoff-3),
+       and the bench's N = 4 build (make bench-n4) with decode, malformed,
+       reset_ret and workload
    * - R3
      - A ret reset steps the Gray count from 0101 to 0000, two bits at
        once. Per-bit synchronizers can show 7 or 1 for a cycle, and the
@@ -79,9 +79,9 @@ covers it.
      - medium
      - Synchronizer flops and the credit capture register stay out of the
        chains.
-     - Crossing check, passing at the lane in the functional mode. The
-       scan shift simulation is not written yet, and the top's chains
-       still join core_clk to cfg_clk (pending)
+     - Crossing check, passing at both levels (lane-signoff-4,
+       top-signoff-3), and the chain trace of the scan shift simulation
+       (make scan-shift), which fails on a synchronizer flop in a chain
    * - R7
      - At the top a lane is a timing abstract without common-path credit.
        Data and fwd_clk are two arcs of about 365 ps, and the 5% derate
@@ -89,9 +89,11 @@ covers it.
      - high
      - Launch registers and the fwd_clk driver hang on their own clock
        input, tx_clk, with a local tree under 50 ps.
-     - Lane alone: -21.5 to +20.2 ps at SS, -17.5 to +12.4 ps at FF. At
-       the top the window misses by 15.6 ps of setup and 17.1 ps of hold
-       at SS (pending). The launch tree is 106 to 131 ps, not under 50 ps
+     - Lane alone: -26.1 to +16.0 ps at SS, -17.7 to +11.7 ps at FF
+       (lane-final-5). Flat timing on top-final-15 puts every lane within
+       -31.1 to +26.0 ps at SS. Through the lanes' views the window misses
+       by 5.8 ps of setup and 10.8 ps of hold at SS (top-signoff-3,
+       pending). The launch tree is 110 to 130 ps, not under 50 ps
    * - R8
      - M5 and M7 are both vertical and the SRAM field had no M7, so its M5
        straps reached the top's pins only through the gaps between lanes.
@@ -100,24 +102,24 @@ covers it.
      - An M6 and M7 mesh covers the whole die, and the macro clocks are
        gated by chip enable.
      - Grid and static drop checks pass at both levels with ideal
-       supplies over the levels' pins. Bump or pad sources are not stated
-       yet, and the summed drop is not written (pending)
+       supplies over the levels' pins (lane-signoff-4, top-signoff-3), and
+       ir-sum adds the two to 1.62% on VDD. Bump or pad sources are not
+       modelled
    * - R9
      - With flops at 600 ps, an edge-aligned fwd_clk arrives at about
        665 ps against the 640 ps limit.
      - medium
      - Flops are held to 560 ps, 250 ps in the top and 300 ps in the lane.
-     - Lane flops 180 to 236 ps and fwd_clk 191 ps from the lane pins.
-       Top flops reach 503 ps at SS against 250 ps (pending). The report
-       across the levels is not written yet
+     - Flat timing on top-final-15: the lanes' core_clk pins at 207 to
+       212 ps and fwd_clk at most 563.1 ps from the core_clk port at SS
    * - R10
      - 709.22 ps less 20 ps uncertainty, 60 ps skew, 30 ps clock derate
        and 25 ps setup, over 1.05, less 60 ps clock-to-output, leaves
        about 487 ps of logic, not the 550 ps planned.
      - medium
      - The RTL is pipelined for about 460 ps of logic at SS.
-     - Placed at SS: lane -23.2 ps, top +1.9 ps (register paths). Routed:
-       lane +14.8 ps, top -21.5 ps (pending)
+     - Routed at SS: lane +13.7 ps (lane-signoff-4), top register paths
+       +5.4 ps in flat timing on top-final-15
    * - R11
      - The decoder's fallback, a registered next-offset table, adds 6,832
        flops (about 2,500 um2) a lane, which a lane sized at 72% without
@@ -125,8 +127,8 @@ covers it.
      - medium
      - The fallback's area is taken into the outline before RTL freeze if
        it is used.
-     - Not used: the one-hot offset loop met timing without the fallback,
-       and the lane placed at 72.8%
+     - Not used: the one-hot offset loop met timing without the fallback
+       (lane-signoff-4), and lane-place-1 placed the lane at 72.7%
    * - S1
      - The ret reset asserted asynchronously into core_clk logic that keeps
        state, so its flops could see it at different edges and a burst
@@ -138,7 +140,8 @@ covers it.
        the ready gating. Two delay registers on the synchronized credit
        count make the mask arrive first.
      - +test=reset_ret and +test=reset_core pass, and the crossing check
-       finds the raw ret reset only at synchronizer chains in the lane
+       of lane-signoff-4 finds the raw ret reset only at synchronizer
+       chains in the lane
    * - S2
      - A ret reset that ended before the lane's core reset, at power-up or
        with the FFT cluster leaving reset first, left the lane unable to
@@ -156,8 +159,9 @@ covers it.
      - Each lane has an 8-to-1 select in each half of the field and a
        2-to-1 opposite the lane, so 512 wires cross mid-height, still in
        one cycle. The seventh cycle stays in reserve.
-     - The routed top: 24 edges over the adjusted capacity, all with
-       free tracks, and no router DRC marker
+     - top-final-1: 24 edges over the adjusted capacity, all with free
+       tracks, and no router DRC marker. top-final-15 and the routing check
+       of top-signoff-3 leave no router DRC marker
    * - S4
      - After a cfg reset, held data of the old run could lead the new
        stream, since a stop could be read as a pause or an abort.
@@ -210,8 +214,9 @@ concern.
      - high
      - tx_clk enters on the lane's south edge, 3 um from the east corner,
        through the channel below each lane.
-     - Routed top: every lane's tx_clk pin is wired, and its launch
-       registers sit 279 to 296 ps from the core_clk port at SS
+     - Routing check of top-signoff-3, which finds every net routed, and
+       flat timing on top-final-15, which puts fwd_clk at most 563.1 ps
+       from the core_clk port at SS
    * - L4
      - A lane that keeps only one group of reads ahead may fall below 90%
        when its pairs are busy.
@@ -290,8 +295,8 @@ concern.
        repair.
      - Routed top timing in both modes: the fill inputs and cfg-to-core
        copies meet on top-final-15, and the shift-mode hold at two lanes'
-       scan inputs misses by 9.1 ps at FF (pending); the scan shift
-       simulation, passing
+       scan inputs misses by 9.1 ps at FF (top-signoff-3, pending); the
+       scan shift simulation (make scan-shift), passing
    * - L10
      - The synchronizer flops listed to stay plain were matched by names
        with escaped bus brackets against names without, so the lane's
@@ -299,5 +304,6 @@ concern.
      - medium
      - Names are compared without escapes, and the scan swap stops if a
        listed flop is not found.
-     - The scan chain trace, which fails on a synchronizer flop in a
-       chain, passing on both levels
+     - The chain trace of the scan shift simulation (make scan-shift),
+       which fails on a synchronizer flop in a chain, passing on both
+       levels since lane-final-2
