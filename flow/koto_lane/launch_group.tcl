@@ -112,6 +112,66 @@ lappend fixed $forward_port
 lappend fixed_nets $forward_net
 
 # ------------------------------------------------------------
+# Launch tree: mux straight to the trunk
+# ------------------------------------------------------------
+# The top times the lane through its view, which gives the stream and
+# fwd_clk no credit for the tree that they share, so each arc is derated
+# whole. The tree builder's single-load root buffers between the tx_clk
+# mux and the trunk buffer are taken out, and the mux goes to SLVT, to
+# shorten both arcs. The fwd_clk driver goes to LVT, which centres the
+# window at the top.
+set mux [$block findInst u_tx_mux/u_mux]
+$mux setDoNotTouch 0
+$mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+$mux setDoNotTouch 1
+set trunk_net [[$mux findITerm Y] getNet]
+set removed 0
+while {1} {
+  set loads {}
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    break
+  }
+  set stage [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$stage getMaster] getName]] || [$stage isDoNotTouch]} {
+    break
+  }
+  set stage_net [[$stage findITerm Y] getNet]
+  set moved {}
+  foreach iterm [$stage_net getITerms] {
+    if {[$iterm getInst] ne $stage} {
+      lappend moved $iterm
+    }
+  }
+  if {[llength $moved] != 1} {
+    break
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $stage_net
+  foreach iterm $moved {
+    $iterm connect $trunk_net
+  }
+  incr removed
+}
+if {$removed == 0} {
+  error "launch_group: no root buffer found between the tx_clk mux and the trunk"
+}
+
+# The mux moves beside the trunk buffer at the middle of the column, so
+# that the tx_clk port buffer drives the wire up the column and the mux
+# drives only the trunk.
+foreach trunk_load [$trunk_net getITerms] {
+  if {[$trunk_load isInputSignal]} {
+    place_beside $mux [$trunk_load getInst]
+  }
+}
+[$block findInst u_transmit/u_forward/u_driver] swapMaster [$db findMaster BUFx6f_ASAP7_75t_L]
+
+# ------------------------------------------------------------
 # Kept from repair
 # ------------------------------------------------------------
 foreach inst $fixed {
@@ -120,4 +180,4 @@ foreach inst $fixed {
 foreach net $fixed_nets {
   $net setDoNotTouch 1
 }
-puts "launch_group: $count stream pins, fwd_clk behind [llength $forward_chain] delay cells"
+puts "launch_group: $count stream pins, fwd_clk behind [llength $forward_chain] delay cells, $removed root buffers removed"

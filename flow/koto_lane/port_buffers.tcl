@@ -14,6 +14,9 @@ set clock_ports {core_clk tx_clk ret_clk scan_clk}
 set clock_cell  BUFx6f_ASAP7_75t_SL
 set port_cell   BUFx4_ASAP7_75t_R
 
+# tx_clk's buffer drives the wire up the launch column to the mux
+set tx_clock_cell BUFx12f_ASAP7_75t_SL
+
 proc is_buffer {iterm} {
   return [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]
 }
@@ -43,6 +46,9 @@ foreach bterm [$block getBTerms] {
   # move and put back.
   set inner  [odb::dbNet_create $block ${name}_buffered]
   set cell   [expr {[$bterm getName] in $clock_ports ? $clock_cell : $port_cell}]
+  if {[$bterm getName] eq "tx_clk"} {
+    set cell $tx_clock_cell
+  }
   set buffer [odb::dbInst_create $block [$db findMaster $cell] port_buffer_$name]
   $inner setSigType [$net getSigType]
   foreach iterm [$net getITerms] {

@@ -26,3 +26,14 @@ set_input_delay  {*}$scan_outside -max 1000 -add_delay $test_inputs
 set_input_delay  {*}$scan_outside -min 0    -add_delay $test_inputs
 set_output_delay {*}$scan_outside -max 1000 -add_delay $test_outputs
 set_output_delay {*}$scan_outside -min 0    -add_delay $test_outputs
+
+# ------------------------------------------------------------
+# Clock mux selects
+# ------------------------------------------------------------
+# scan_mode is static in both modes, and each mode's own constraints hold
+# it by case analysis. The view keeps it free so that one view serves both
+# modes, so its arcs through the clock muxes are disabled here. Left on,
+# their slow edges set the muxes' late output slew, which lengthens every
+# late arc behind tx_clk and fwd_clk by about 2 ps.
+set_disable_timing -from A2 -to Y [get_cells {u_core_mux/u_mux u_tx_mux/u_mux u_ret_mux/u_mux}]
+set_disable_timing -from B2 -to Y [get_cells {u_core_mux/u_mux u_tx_mux/u_mux u_ret_mux/u_mux}]
