@@ -150,7 +150,7 @@ LANE_FINAL = $(LANE)/final
 lane-final: $(LANE)/final.done
 
 $(LANE)/final.sha: $(LANE)/route.done FORCE
-	@$(STAMP) $@ $(LANE_RUN)/5_route.odb flow/koto_lane/launch_window.tcl 'text:$(LAYOUT_VERSION)'
+	@$(STAMP) $@ $(LANE_RUN)/5_route.odb flow/koto_lane/launch_window.tcl scripts/check_floorplan.py 'text:$(LAYOUT_VERSION)'
 
 $(LANE)/final.done: $(LANE)/final.sha
 	$(call layout,koto_lane,do-finish do-gds) > $(LANE)/final.log 2>&1 || { tail -30 $(LANE)/final.log; exit 1; }
@@ -161,6 +161,8 @@ $(LANE)/final.done: $(LANE)/final.sha
 	cp $(LANE_RUN)/6_final.spef $(LANE_FINAL)/koto_lane.spef
 	cp $(LANE_RUN)/6_final.sdc  $(LANE_FINAL)/koto_lane.sdc
 	$(call lane_window,$(LANE_RUN)/6_final.odb,$(LANE_FINAL),KOTO_SPEF=$(LANE_RUN)/6_final.spef)
+	$(PYTHON) scripts/check_floorplan.py --level koto_lane --stage final --def $(LANE_FINAL)/koto_lane.def \
+	  --config flow/koto_lane/config.mk --die $(LANE)/floorplan/die.mk $(addprefix --lef ,$(CELL_LEFS))
 	@touch $@
 
 # ------------------------------------------------------------

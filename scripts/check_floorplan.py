@@ -29,6 +29,8 @@ TARGETS = {
         # fwd_clk stands among the stream outputs, by the launch column
         "among": {"fwd_clk": "out_*"},
         "chains": 8,
+        # Ports whose buffers come with the clock trees, after placement
+        "buffered_late": ["core_clk", "tx_clk", "ret_clk", "scan_*"],
     },
     "koto_crd": {
         "utilization": None,
@@ -41,6 +43,7 @@ TARGETS = {
         },
         "among": {},
         "chains": 8,
+        "buffered_late": ["core_clk", "cfg_clk", "scan_clk", "scan_mode", "scan_in*"],
     },
 }
 
@@ -107,7 +110,7 @@ def read_def(path):
         head = re.match(r"\s*-\s+(\S+)", entry)
         if head:
             nets[head[1].replace("\\", "")] = [(owner.replace("\\", ""), pin.replace("\\", ""))
-                                                for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+                                                for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
 
     special = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d|Pad)\s", section("SPECIALNETS")))
     blockages = [[float(value) / units for value in box] for box in
@@ -177,7 +180,7 @@ def chains(layout, count):
     return found, left
 
 
-def check(level, layout, macros, settings):
+def check(level, layout, macros, settings, stage):
     targets, misses, figures = TARGETS[level], [], {}
     die = layout["die"]
 
@@ -250,6 +253,22 @@ def check(level, layout, macros, settings):
     if not any(supply for _, supply, _, _ in layout["pins"]):
         misses.append("no supply pins")
 
+    # Port buffers: every cell on a signal port's net is a buffer, but for
+    # tie cells on constant outputs. After placement, the ports whose
+    # buffers come with the clock trees are passed over.
+    masters = {name.replace("\\", ""): master for name, master, _ in layout["components"]}
+    late = targets["buffered_late"] if stage == "place" else []
+    unbuffered = []
+    for net, members in layout["nets"].items():
+        ports = [pin for owner, pin in members if owner == "PIN"]
+        cells = [masters.get(owner, "?") for owner, _ in members if owner != "PIN"]
+        if any(fnmatch.fnmatchcase(port, one) for port in ports for one in late):
+            continue
+        if ports and cells and not all(cell.startswith(("BUF", "TIEHI", "TIELO")) for cell in cells):
+            unbuffered += ports
+    if unbuffered:
+        misses.append(f"{len(unbuffered)} ports meet logic without a buffer, such as {sorted(unbuffered)[0]}")
+
     # Scan chains
     if targets.get("chains"):
         lengths, left = chains(layout, targets["chains"])
@@ -274,11 +293,12 @@ def main():
     parser.add_argument("--config", action="append", default=[], help="make settings files of the flow")
     parser.add_argument("--die", action="append", default=[], help="generated settings, such as die.mk")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--stage", choices=["place", "final"], default="place")
     args = parser.parse_args()
 
     layout = read_def(args.layout)
     settings = read_settings(args.config + args.die)
-    misses, figures = check(args.level, layout, read_lefs(args.lef), settings)
+    misses, figures = check(args.level, layout, read_lefs(args.lef), settings, args.stage)
     die = layout["die"]
     print(f"{args.level}: die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, utilization {figures['utilization']:.3f}, "
           f"{len(layout['components'])} components, {len(layout['pins'])} pins, chains {figures.get('chains', {})}")

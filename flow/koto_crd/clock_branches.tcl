@@ -202,6 +202,15 @@ insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [get_full_na
   -location [location [expr {($port_x + $trunk_x) / 2}] [expr {($port_y + $middle) / 2}]] \
   -buffer_name scan_mode_repeater -net_name scan_mode_repeater
 
+# scan_mode is held still in both modes, so timing repair saw no path
+# through these buffers and sized them down to BUFx2, which broke the slew
+# limit on the trunk (339 ps, top-final-15). They are kept as built.
+foreach inst [$block getInsts] {
+  if {[regexp {^(scan_mode_(lower|upper|trunk|repeater)|lane[0-9]_scan_mode)[0-9]*$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # The two clock muxes take scan_clk and scan_mode from buffers of their
 # own at the ports, which keep the edges sharp and equal at both
 foreach port {scan_clk scan_mode} {

@@ -75,9 +75,11 @@ export SKIP_REPORT_METRICS   = 1
 # The tree builder makes the register tree alone, of SLVT buffers, while
 # the SRAM and lane clock pins wait off it. The lane branches are then
 # built by hand from the port and the constraints are read again on the
-# built tree, where repair runs at both corners and in both modes.
+# built tree, where repair runs at both corners and in both modes. The
+# skew bound is below the specification's 60 ps, which a bound of 40 met
+# with nothing to spare (60.0 ps of late arrivals at SS, top-final-15).
 export PRE_CTS_TCL            = $(KOTO_ROOT)/flow/koto_crd/pre_cts.tcl
-export CTS_ARGS               = -max_skew 40 -sink_clustering_size 24 -repair_clock_nets \
+export CTS_ARGS               = -max_skew 25 -sink_clustering_size 24 -repair_clock_nets \
                                 -root_buf BUFx24_ASAP7_75t_SL -buf_list "$(foreach size,4 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(KOTO_ROOT)/flow/koto_crd/post_cts.tcl
@@ -97,6 +99,11 @@ export SETUP_SLACK_MARGIN     = 0
 export PRE_GLOBAL_ROUTE_TCL    = $(KOTO_ROOT)/flow/koto_crd/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL   = $(KOTO_ROOT)/tools/post_route.tcl
+
+# The shift mode's hold is repaired on the routed top in a session of its
+# own ahead of the fill, since the routed repair stops with both modes
+# loaded.
+export PRE_FILLCELL_TCL        = $(KOTO_ROOT)/tools/shift_hold.tcl
 
 # The lane's own GDS is merged into the top's. The SRAM has none.
 export ADDITIONAL_GDS = $(KOTO_LANE)/koto_lane.gds

@@ -7,8 +7,11 @@ source $::env(KOTO_FLOORPLAN_TCL)
 
 # Every port of a lane gets the same cell, 2 um inside the die edge on its
 # port's height, so that the stream bits and their fwd_clk see one delay.
-# The buffers are kept from repair, which would size them apart.
-set east_cell   BUFx4_ASAP7_75t_R
+# The buffers are kept from repair, which would size them apart. Each
+# lies outside the lane's view on both the stream and fwd_clk paths, so
+# its delay is derated apart on each: an SLVT cell keeps that part short
+# (2.7 ps more window on each side than BUFx4 in RVT, top-final-15).
+set east_cell   BUFx6f_ASAP7_75t_SL
 set block       [ord::get_db_block]
 set units       [$block getDbUnitsPerMicron]
 set buffer_x    [expr {[lindex $::floorplan(die) 2] - 2.0}]

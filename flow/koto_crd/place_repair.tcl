@@ -6,22 +6,22 @@
 # The slew repair of placement buffers the long channel and crossbar nets
 # as chains that wander between their load clusters, and setup repair
 # keeps most of them. They are taken out and the nets buffered afresh on
-# the legal placement, before the setup repair. Port buffers stay.
-# The east port buffers stay kept from repair throughout.
+# the legal placement, before the setup repair. Port buffers are kept
+# from repair from here on, since setup repair otherwise takes some out
+# (s_axi_rdata[12], top-final-15). The east port buffers are kept already.
 set_dont_use $::env(DONT_USE_CELLS)
-set port_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(input|output)} [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {[regexp {^(input|output)} [$inst getName]]} {
     $inst setDoNotTouch 1
-    lappend port_buffers $inst
   }
 }
 remove_buffers
-foreach inst $port_buffers {
-  $inst setDoNotTouch 0
-}
 estimate_parasitics -placement
-repair_design
+
+# Sign-off's extraction read up to twice the flow's slew at the far ends of
+# long nets (526 against 265 ps, top-final-15), so the repair keeps a
+# margin and buffers long wires.
+repair_design -slew_margin 20 -max_wire_length 150
 detailed_placement
 
 # The top's logic fills a few percent of its core, so area is cheap next

@@ -83,15 +83,58 @@ foreach key [lsort [array names ::floorplan pair,*]] {
 # arbiter and the pairs that they feed, as do the lane settings' transport
 # registers and the lanes' reset copies, between the AXI slave and the
 # lanes.
-lassign $::floorplan(west,fill) fill_y0 fill_y1
-lassign $::floorplan(west,axi) axi_y0 axi_y1
-lappend fences fill [list [expr {$west_x0 + $port_margin}] [expr {$fill_y0 - 20.0}] $west_x1 [expr {$fill_y1 + 10.0}]] \
-  {^u_fill_port/(beat_pair|beat_row|beat_data|beat_swap)}
-lappend fences configuration [list [expr {$west_x0 + $port_margin}] [expr {$axi_y0 - 10.0}] $west_x1 [expr {$axi_y1 + 10.0}]] \
-  {^(u_config/(?!lane_)|u_reset_control/(?!lane_rst_n))}
-
+#
+# Both fences span their pins and meet halfway between the two pin
+# groups, since a cell where two fences overlap belongs to neither in the
+# legality check. Each must also hold its cells at the fence utilization
+# below, which leaves room for resizing and for the repair buffers beside
+# them.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set fence_utilization 0.5
+
+proc cell_area {pattern} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {$area / double($units * $units)}]
+}
+
+lassign $::floorplan(west,fill) fill_y0 fill_y1
+lassign $::floorplan(west,axi) axi_y0 axi_y1
+set west_split [expr {($fill_y1 + $axi_y0) / 2}]
+set west_fence_x0 [expr {$west_x0 + $port_margin}]
+foreach {name y0 y1 pattern} [list \
+    fill [expr {$fill_y0 - 20.0}] $west_split {^u_fill_port/(beat_pair|beat_row|beat_data|beat_swap)} \
+    configuration $west_split [expr {$axi_y1 + 10.0}] {^(u_config/(?!lane_)|u_reset_control/(?!lane_rst_n))}] {
+  set needed [expr {[cell_area $pattern] / $fence_utilization / ($west_x1 - $west_fence_x0)}]
+  if {$y1 - $y0 < $needed} {
+    utl::error FLW 940 [format "fence %s is %.1f um tall, and its cells need %.1f um at %.0f%%" \
+      $name [expr {$y1 - $y0}] $needed [expr {100 * $fence_utilization}]]
+  }
+  utl::info FLW 941 [format "fence %s: %.1f um tall, %.1f um needed at %.0f%%" $name [expr {$y1 - $y0}] $needed \
+    [expr {100 * $fence_utilization}]]
+  lappend fences $name [list $west_fence_x0 $y0 $west_x1 $y1] $pattern
+}
+
+# No two fences may overlap
+foreach {name box pattern} $fences {
+  foreach {other other_box other_pattern} $fences {
+    if {[string compare $name $other] >= 0} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    lassign $other_box u0 v0 u1 v1
+    if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+      utl::error FLW 942 "fences $name and $other overlap"
+    }
+  }
+}
 set groups {}
 foreach {name box pattern} $fences {
   set region [odb::dbRegion_create $block $name]

@@ -117,7 +117,8 @@ $(TOP)/cts.done: $(TOP)/cts.sha
 top-route: $(TOP)/route.done
 
 $(TOP)/route.sha: $(TOP)/cts.done FORCE
-	@$(STAMP) $@ $(TOP_RUN)/4_cts.odb flow/koto_crd/config.mk flow/koto_crd/fastroute.tcl tools/post_route.tcl 'text:$(LAYOUT_VERSION)'
+	@$(STAMP) $@ $(TOP_RUN)/4_cts.odb flow/koto_crd/config.mk flow/koto_crd/fastroute.tcl tools/post_route.tcl tools/shift_hold.tcl \
+	  constraints/koto_crd.shift.sdc 'text:$(LAYOUT_VERSION)'
 
 $(TOP)/route.done: $(TOP)/route.sha
 	$(call layout,koto_crd,do-route) > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
@@ -131,7 +132,8 @@ TOP_FINAL = $(TOP)/final
 top-final: $(TOP)/final.done
 
 $(TOP)/final.sha: $(TOP)/route.done FORCE
-	@$(STAMP) $@ $(TOP_RUN)/5_route.odb $(LANE_VIEWS_TOP)/koto_lane.gds flow/koto_crd/clock_report.tcl 'text:$(LAYOUT_VERSION)'
+	@$(STAMP) $@ $(TOP_RUN)/5_route.odb $(LANE_VIEWS_TOP)/koto_lane.gds flow/koto_crd/clock_report.tcl \
+	  scripts/check_floorplan.py 'text:$(LAYOUT_VERSION)'
 
 $(TOP)/final.done: $(TOP)/final.sha
 	$(call layout,koto_crd,do-finish do-gds) > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }
@@ -141,6 +143,8 @@ $(TOP)/final.done: $(TOP)/final.sha
 	cp $(TOP_RUN)/6_final.v    $(TOP_FINAL)/koto_crd.v
 	cp $(TOP_RUN)/6_final.spef $(TOP_FINAL)/koto_crd.spef
 	$(call top_clocks,$(TOP_RUN)/6_final.odb,$(TOP_FINAL),KOTO_SPEF=$(TOP_RUN)/6_final.spef)
+	$(PYTHON) scripts/check_floorplan.py --level koto_crd --stage final --def $(TOP_FINAL)/koto_crd.def \
+	  --config flow/koto_crd/config.mk --die $(TOP)/floorplan/die.mk $(addprefix --lef ,$(CELL_LEFS) $(RAM_LEF) $(LANE_LEF))
 	@touch $@
 
 top: top-final
