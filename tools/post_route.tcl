@@ -11,9 +11,13 @@ set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 # round routes and extracts again and is undone if it loses. The shift mode
 # is left out: with its two scenes loaded beside the functional ones, the
 # routed repair stops with an internal error in its wire estimate
-# (LPN-0009, top-final-12), so the shift mode's hold is repaired at the
-# clock tree only.
+# (LPN-0009, top-final-12), so the shift mode's hold is repaired again in
+# a step of its own, shift_hold.tcl, before the fill.
 set ::clock_tree_built 1
 read_sdc $::env(KOTO_FLOW_SDC)
 set_propagated_clock [all_clocks]
-repair_routed_timing -rounds 3 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Sign-off's extraction reads slew up to twice the flow's at the far ends
+# of long nets, so the design repair keeps a margin.
+repair_routed_timing -rounds 3 -hold_margin 5 -design_args {-slew_margin 20} \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+check_placement
