@@ -28,6 +28,9 @@ def main():
     stamp = Path(args.stamp)
     text = "\n".join(lines) + "\n"
     if not stamp.is_file() or stamp.read_text() != text:
+        # The stage's mark goes with the old stamp, so that a stage that
+        # fails after its inputs changed is not taken as done
+        stamp.with_suffix(".done").unlink(missing_ok=True)
         stamp.parent.mkdir(parents=True, exist_ok=True)
         stamp.write_text(text)
 
