@@ -183,6 +183,15 @@ scan_in         in         40     chain inputs, chains 0 to 7 in the top, 8N+8 t
 scan_out        out        40     chain outputs, in the same order
 ==============  =========  =====  ================================================
 
+While scan_mode is 1, scan_clk clocks every flop of the block in place of
+core_clk, cfg_clk and every laneN_ret_clk, and every laneN_fwd_clk follows
+scan_clk. With scan_en at 0 every flop takes its functional input, so the
+block works as in functional operation at the rate of scan_clk. A lane then
+captures laneN_credit on scan_clk, so that a lane that waits for a credit
+goes on with its sweep when laneN_credit steps, and sends its bursts on
+laneN_fwd_clk. scan_mode may change only while scan_clk, core_clk and
+cfg_clk are all low.
+
 3 Registers
 ===========
 
@@ -332,3 +341,31 @@ asserted after a core reset begins or overlaps its start, whichever of the
 two is released first. The minimum pulse widths of section 1 make the
 power-up resets overlap. After core and ret resets in any order, the lane's
 credit count loads at its first start.
+
+5.4 Read timing
+---------------
+
+The read timing of a lane is given below in rising edges of core_clk, for a
+lane whose reads meet no other lane at the banks. LATENCY_MAX and the
+stream show it at the ports.
+
+A lane reads the D blocks of a group in decoder order, at most one a cycle.
+A read enters the lane's request register at edge e, and without a fill
+write to its bank pair its data reaches the lane's input register at edge
+e + 6, a latency of 6. The first group of a sweep is read as soon as the
+lane starts. Every later group waits for the group before it to start. The
+start edge of a group is the edge at which the decoders take its blocks and
+begin to decode it, and the first read of the next group enters the request
+register at that same edge, provided the lane holds a queue credit, as it
+does once every earlier read has been granted at its bank pair.
+
+The start edge is seen in the stream. With the lane's transmitter idle and a
+credit in hand, the first beat of a group's first burst is launched at
+laneN_out at the 13th edge after the group's start edge at eight decoders,
+and at the 21st at four.
+
+A fill beat transferred at edge t takes its two bank pairs from the lanes
+for the read grant that edge t + 2 loads (section 5.1). A read that waits
+behind fill beats to its pair, of which the last is transferred at edge t,
+therefore reaches the lane's input register at edge t + 7, and its latency
+is t + 7 - e.
