@@ -15,6 +15,7 @@ module koto_crd_tb;
   // ------------------------------------------------------------
 
   localparam real RET_PERIOD_NS  = 1.41844;
+  localparam real SCAN_PERIOD_NS = 5.0;
   localparam real SAMPLE_LEAD_NS = 0.02;
 
   // A cleared ENABLE reaches the lanes 3 to 5 cycles after bvalid rises.
@@ -38,6 +39,13 @@ module koto_crd_tb;
   localparam int MAP_A    = 0;
   localparam int MAP_B    = 1;
   localparam int MAP_CASE = 2;
+
+  // Read timing of the interface: a group's first beat leaves this many
+  // edges after its start edge at eight decoders, and a read held by the
+  // fill reaches the lane's input register this many edges after the
+  // hold's last beat
+  localparam int GROUP_FIRST_BEAT_D8 = 13;
+  localparam int HELD_READ_EDGES     = 7;
 
   // Range blocks at r = 9 whose first blocks lie on pair 13, in rows 0 to 3
   localparam int HELD_BLOCKS [LANES] = '{13, 28, 47, 62};
@@ -86,6 +94,9 @@ module koto_crd_tb;
   bit           ret_clk_stop [LANES];
 
   logic         scan_clk;
+  bit           scan_clk_run;
+  bit           core_clk_stop;
+  bit           core_clk_stopped;
   logic         scan_mode;
   logic         scan_en;
   logic [39:0]  scan_in;
@@ -108,7 +119,8 @@ module koto_crd_tb;
 
   // core_clk and cfg_clk come from one process, so cfg_clk rises in the
   // same time step as every second core_clk rise. Samples are taken just
-  // ahead of each rising edge.
+  // ahead of each rising edge. Both stop low while scan_mode is 1, and they
+  // start again on the next whole period.
   initial begin : core_clock
     real edge_ns;
     period_ns = 0.70922;
@@ -130,6 +142,23 @@ module koto_crd_tb;
       core_cycle++;
       #(edge_ns + period_ns / 2.0 - $realtime);
       core_clk = 1'b0;
+      if (core_clk_stop && !cfg_clk) begin
+        core_clk_stopped = 1;
+        wait (!core_clk_stop);
+        core_clk_stopped = 0;
+        edge_ns = $ceil($realtime / period_ns) * period_ns;
+      end
+    end
+  end
+
+  initial begin : scan_clock
+    scan_clk = 1'b0;
+    forever begin
+      wait (scan_clk_run);
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 1'b0;
     end
   end
 
@@ -256,6 +285,7 @@ module koto_crd_tb;
   int         fill_every;
   int         fill_phase;
   int         fill_transfers;
+  longint     fill_last_edge;
   int         core_edges_since_release;
 
   function automatic void write_block(int address, int entry);
@@ -313,6 +343,7 @@ module koto_crd_tb;
       write_block(2 * fill_current.address + 1, fill_current.high_entry);
       fill_offered = 0;
       fill_transfers++;
+      fill_last_edge = core_cycle + 1;
     end
   end
 
@@ -1543,6 +1574,63 @@ module koto_crd_tb;
     wait_sweeps(4'hF, 4000);
     check_all_counters(4'hF);
     stop_all();
+    scan_mode_credits();
+  endtask
+
+  // With scan_mode at 1 and scan_en at 0, scan_clk clocks every domain
+  // and the credits are captured on it. Lanes 0 and 2 hold one credit, so
+  // each sends one burst and waits. The credits freed while the functional
+  // clocks are stopped must carry the rest of their sweeps out.
+  task automatic scan_mode_credits();
+    longint limit;
+    int     before [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      hold_credits[lane] = 1;
+      before[lane] = rx_started[lane];
+    end
+    start_simple(4'b0101, 9, 0, 30, 2);
+    repeat (200) @(posedge core_clk);
+    for (int lane = 0; lane < LANES; lane += 2)
+      if (rx_started[lane] - before[lane] != 1)
+        fail($sformatf("lane %0d sent %0d bursts on one credit before scan mode", lane,
+                       rx_started[lane] - before[lane]));
+    enter_scan_mode();
+    for (int lane = 0; lane < LANES; lane++)
+      hold_credits[lane] = 0;
+    limit = 400;
+    while (!(rx_done[0] && rx_done[2]) && limit > 0) begin
+      @(posedge scan_clk);
+      limit--;
+    end
+    for (int lane = 0; lane < LANES; lane += 2)
+      if (!rx_done[lane])
+        fail($sformatf("lane %0d sent %0d of %0d bursts in 400 scan_clk cycles of scan mode",
+                       lane, rx_bursts[lane], rx_total[lane]));
+    leave_scan_mode();
+    wait_sweeps(4'b0101, 200);
+    check_all_counters(4'b0101);
+    stop_all();
+  endtask
+
+  // The mode changes while every clock at the ports is low
+  task automatic enter_scan_mode();
+    core_clk_stop = 1;
+    wait (core_clk_stopped);
+    #(1.0);
+    note("scan mode");
+    scan_mode = 1'b1;
+    #(1.0);
+    scan_clk_run = 1;
+  endtask
+
+  task automatic leave_scan_mode();
+    scan_clk_run = 0;
+    #(SCAN_PERIOD_NS);
+    scan_mode = 1'b0;
+    #(1.0);
+    note("functional mode");
+    core_clk_stop = 0;
+    repeat (4) @(posedge core_clk);
   endtask
 
   // Each lane alone, so no read contends. With ample credits a lane also
@@ -1625,7 +1713,47 @@ module koto_crd_tb;
       end
       set_enable(4'h0);
     end
+
+    // The first read of a group is requested at the start edge of the
+    // group before it, which lies a fixed number of edges ahead of that
+    // group's first beat. Each lane alone reads range block 'lane' at
+    // RANGE_LOG2 8, and a fill hold on the pair of the second group's
+    // first block makes that read the longest. Its latency then runs from
+    // the start edge to the edge after the hold's last write.
+    queue_region(MAP_A, 8, 0, LANES);
+    fill_wait();
+    reg_write(REG_GEOMETRY, 32'd8);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int     held_block = decoders_read * 256 + lane;
+      longint start_edge;
+      int     expected;
+      program_lane(lane, lane, 1);
+      arm(lane, 8, lane, 1);
+      hold_pair(MAP_A, bank_pair(held_block), 64);
+      set_enable(4'(1 << lane));
+      wait_sweeps(4'(1 << lane), 2000);
+      fill_wait();
+      start_edge = longint'($floor(rx_first_ns[lane] / period_ns)) - first_beat_edges();
+      expected = int'(fill_last_edge + HELD_READ_EDGES - start_edge);
+      reg_read(lane_reg(lane, LANE_PERF), perf);
+      $display("lane %0d: start edge %0d, hold ends at edge %0d, LATENCY_MAX %0d, expected %0d", lane,
+               start_edge, fill_last_edge, perf[21:16], expected);
+      if (expected < 12 || expected > 60)
+        fail($sformatf("lane %0d: the fill hold ended at edge %0d, too far from the start edge %0d",
+                       lane, fill_last_edge, start_edge));
+      else if (perf[21:16] !== 6'(expected))
+        fail($sformatf("lane %0d LATENCY_MAX %0d for the next group's first read, expected %0d", lane,
+                       perf[21:16], expected));
+      check_counters(lane, rx_total[lane], 0);
+      set_enable(4'h0);
+    end
   endtask
+
+  // Edges from the start edge of a group to the launch of its first beat,
+  // with the transmitter idle and a credit in hand
+  function automatic int first_beat_edges();
+    return (decoders_read == 8) ? GROUP_FIRST_BEAT_D8 : GROUP_FIRST_BEAT_D8 + 8;
+  endfunction
 
   // Beats in consecutive cycles, or every second cycle at four decoders
   task automatic check_peak(int lane);
@@ -1769,7 +1897,9 @@ module koto_crd_tb;
       rx_old_blocks[lane] = 0;
       rx_new_blocks[lane] = 0;
     end
-    scan_clk = 1'b0;
+    scan_clk_run = 0;
+    core_clk_stop = 0;
+    core_clk_stopped = 0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
