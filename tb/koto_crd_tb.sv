@@ -1583,17 +1583,17 @@ module koto_crd_tb;
   // clocks are stopped must carry the rest of their sweeps out.
   task automatic scan_mode_credits();
     longint limit;
-    int     before [LANES];
+    int     earlier [LANES];
     for (int lane = 0; lane < LANES; lane++) begin
       hold_credits[lane] = 1;
-      before[lane] = rx_started[lane];
+      earlier[lane] = rx_started[lane];
     end
     start_simple(4'b0101, 9, 0, 30, 2);
     repeat (200) @(posedge core_clk);
     for (int lane = 0; lane < LANES; lane += 2)
-      if (rx_started[lane] - before[lane] != 1)
+      if (rx_started[lane] - earlier[lane] != 1)
         fail($sformatf("lane %0d sent %0d bursts on one credit before scan mode", lane,
-                       rx_started[lane] - before[lane]));
+                       rx_started[lane] - earlier[lane]));
     enter_scan_mode();
     for (int lane = 0; lane < LANES; lane++)
       hold_credits[lane] = 0;
