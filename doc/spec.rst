@@ -565,6 +565,26 @@ SRAM field included. M5 straps over each SRAM column join the macros' M4
 supply stripes to the top's M6 straps. Over the lanes, the top's M7 straps
 join the lanes' M6 supply pins.
 
+7.4 Placement fences
+--------------------
+
+The top's units are fenced by data flow, as regions that hold their
+members and leave every other cell free. Repair and clock buffers join no
+fence, so each fence must hold its own cells at no more than 50%
+utilization, which leaves room for resizing and for the buffers beside
+them. A cell where two fences overlap counts as outside both in the
+legality check, so no two fences may overlap. The floorplan script checks
+both rules and stops when one fails. The west fences span their pin groups
+and meet halfway between the fill and AXI4-Lite pins. Their sizes are
+given below (floorplan of top-final-17).
+
+==============  ==========  ==========  =================================
+Fence           Width um    Height um   Height for its cells at 50% um
+==============  ==========  ==========  =================================
+fill            16.3        108.4       12.6
+configuration   16.3        98.4        20.8
+==============  ==========  ==========  =================================
+
 8 Budgets
 =========
 

@@ -59,6 +59,8 @@ export MACRO_PLACE_HALO = 0 0
 # The top's logic sits in channels far larger than it needs, so the
 # density only bounds local crowding. The top's own eight scan chains are
 # stitched once global placement stands.
+export PRE_GLOBAL_PLACE_TCL  = $(KOTO_ROOT)/flow/koto_crd/pre_global_place.tcl
+export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(KOTO_ROOT)/flow/koto_crd/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(KOTO_ROOT)/flow/koto_crd/place_repair.tcl
 export SCAN_CHAINS           = 8
@@ -75,11 +77,12 @@ export SKIP_REPORT_METRICS   = 1
 # The tree builder makes the register tree alone, of SLVT buffers, while
 # the SRAM and lane clock pins wait off it. The lane branches are then
 # built by hand from the port and the constraints are read again on the
-# built tree, where repair runs at both corners and in both modes. The
-# skew bound is below the specification's 60 ps, which a bound of 40 met
-# with nothing to spare (60.0 ps of late arrivals at SS, top-final-15).
+# built tree, where repair runs at both corners and in both modes. A skew
+# bound of 25 ps deepened the register tree, so cfg_clk took three more
+# delay cells and the shift mode missed hold into the configuration by
+# 101 ps (top-final-18); the bound stays at 40.
 export PRE_CTS_TCL            = $(KOTO_ROOT)/flow/koto_crd/pre_cts.tcl
-export CTS_ARGS               = -max_skew 25 -sink_clustering_size 24 -repair_clock_nets \
+export CTS_ARGS               = -max_skew 40 -sink_clustering_size 24 -repair_clock_nets \
                                 -root_buf BUFx24_ASAP7_75t_SL -buf_list "$(foreach size,4 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(KOTO_ROOT)/flow/koto_crd/post_cts.tcl

@@ -49,6 +49,7 @@ foreach port $east_ports {
     if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
       utl::error FLW 930 "east port $name has neither a lane pin nor a buffer on its net"
     }
+    $inst setDoNotTouch 0
     replace_cell [$inst getName] $east_cell
     $inst setLocation [expr {round($buffer_x * $units)}] [expr {round($y * $units)}]
     incr resized

@@ -114,7 +114,7 @@ dict for {unit entry} $worst {
 # East ports and their buffers
 # ------------------------------------------------------------
 # Every lane pin on the lane's east edge must reach one port on the die
-# edge, at its own height and layer, through one BUFx4_ASAP7_75t_R and
+# edge, at its own height and layer, through one BUFx6f_ASAP7_75t_SL and
 # nothing else.
 set die_east [[$block getDieArea] xMax]
 set report [open $out/east_ports.txt w]
@@ -153,7 +153,7 @@ foreach inst [$block getInsts] {
         set outer [$other getNet]
       }
     }
-    if {[[$buffer getMaster] getName] ne "BUFx4_ASAP7_75t_R" || $outer eq "" || [llength [$outer getBTerms]] != 1 ||
+    if {[[$buffer getMaster] getName] ne "BUFx6f_ASAP7_75t_SL" || $outer eq "" || [llength [$outer getBTerms]] != 1 ||
         [llength [$outer getITerms]] != 1} {
       incr apart
       puts $report "apart: $pin reaches [$buffer getName] ([[$buffer getMaster] getName]), not one port buffer"

@@ -70,7 +70,7 @@ top-place: $(TOP)/place.done
 
 $(TOP)/place.sha: $(TOP)/floorplan.done FORCE
 	@$(STAMP) $@ $(TOP_RUN)/2_floorplan.odb flow/koto_crd/config.mk flow/common/scan_stitch.tcl flow/koto_crd/place_repair.tcl \
-	  flow/koto_crd/post_global_place.tcl flow/koto_crd/east_buffers.tcl \
+	  flow/koto_crd/pre_global_place.tcl flow/koto_crd/post_global_place.tcl flow/koto_crd/east_buffers.tcl \
 	  flow/common/place_report.tcl flow/koto_crd/place_report.tcl flow/common/libraries.tcl \
 	  flow/koto_crd/picture.tcl scripts/check_floorplan.py 'text:$(LAYOUT_VERSION)'
 
