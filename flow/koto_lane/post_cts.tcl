@@ -41,5 +41,10 @@ set_mode func
 # Repair at both corners in both modes
 # ------------------------------------------------------------
 repair_timing_helper
+
+# scan_en and scan_mode are held by case analysis in both modes, so the
+# repairs leave their nets alone, but sign-off holds them to the slew
+# limit all the same (358 ps at an INVx1 on scan_en's tree, lane-final-6)
+repair_design -case_ports
 detailed_placement
 check_placement -verbose

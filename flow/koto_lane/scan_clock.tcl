@@ -8,10 +8,12 @@
 # far shorter than the core tree. Delay cells on those muxes' scan_clk
 # inputs bring both near the core tree's mean arrival, so that shift hold
 # holds from the credit capture into its synchronizer and at the stream
-# pins. The functional clocks never pass these cells.
+# pins. The functional clocks never pass these cells. The launch column
+# takes six since its tree was shortened (four left the stream pins 7.9 ps
+# short of shift hold at SS, lane-final-6).
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-set scan_delays {u_tx_mux 4 u_ret_mux 9}
+set scan_delays {u_tx_mux 6 u_ret_mux 9}
 
 # The muxes hang behind the port buffer
 set scan_net [[$block findBTerm scan_clk] getNet]
