@@ -311,11 +311,17 @@ for {set step 0} {$step < 8} {incr step} {
     }
     set pins [root_loads [[$block findBTerm core_clk] getNet] 1]
     set name lane_clock_delay
+    set spot [port_location core_clk]
   } else {
+    # The register tree's delay goes beside the tree's root, not at the
+    # port: there it drove the whole wire to the root and gave 155 ps for
+    # one step (top-final-19)
     set pins [root_loads $core_root 0]
     set name core_clock_delay
+    set root [$block findInst [get_name [get_cells -of_objects [lindex $pins 0]]]]
+    set spot [lmap value [$root getLocation] { expr {double($value) / $dbu} }]
   }
-  insert_buffer -buffer_cell $step_cell -load_pins $pins -location [location {*}[port_location core_clk]] \
+  insert_buffer -buffer_cell $step_cell -load_pins $pins -location [location {*}$spot] \
     -buffer_name $name -net_name $name
   estimate_parasitics -placement
 }
