@@ -638,6 +638,38 @@ under 50 ps at SS, and not on the lane's main tree. The window's late side
 carries no setup uncertainty, because jitter is common to the data and its
 forwarded clock. Its early side keeps the 8 ps hold uncertainty.
 
+At the top the window is judged through each lane's timing view, where
+the stream bits and fwd_clk are arcs from the tx_clk pin. Each arc is
+derated whole, and each holds an early and a late table, about 9 ps apart
+at SS, because the kit gives every input pin a range of capacitance (about
+22% on a buffer). The late side of the window is the late data arc against
+the early fwd_clk arc, and the early side the late fwd_clk arc against the
+early data arc. In the views of lane-final-7 at SS and 2.9 fF, the arc of
+out_data[62] reads 149.0 ps in its early table and 157.3 ps in its late
+one, and the fwd_clk arc 147.1 and 155.2 ps. The share of the window that
+these take is listed below.
+
+===================================================  =========  =========
+Item (ps at SS)                                      Late side  Early side
+===================================================  =========  =========
+derate, 5% of both arcs                              15.2       15.2
+pin capacitance ranges, half of each arc's spread    8.2        8.2
+uncertainty                                          1          8
+left for the offset of data from fwd_clk and the     10.6       3.6
+top's port buffers
+===================================================  =========  =========
+
+The launch tree is therefore kept short, so that both arcs stay near
+150 ps. The tx_clk port buffer drives the wire up the launch column to
+the clock mux, which sits beside the trunk buffer and drives it directly,
+and the mux is an SLVT cell. The fwd_clk driver is an LVT cell, which sets
+fwd_clk about 2 ps earlier than the stream, toward the late side where
+more of the window is left. The top's east port buffers are SLVT cells for
+the same reason. The mux select arcs from scan_mode are left out of the
+views, since scan_mode is static in both modes, and their slow edges
+would otherwise set the mux's late output slew and lengthen every late
+arc by about 2 ps.
+
 8.3 Clock insertion and skew
 ----------------------------
 
