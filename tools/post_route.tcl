@@ -21,3 +21,21 @@ set_propagated_clock [all_clocks]
 repair_routed_timing -rounds 3 -hold_margin 5 -design_args {-slew_margin 20} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 check_placement
+
+# Nets on functional setup paths with less than 150 ps of slack at SS are
+# listed for the shift-mode hold step, which may not buffer them: a hold
+# fix at FF costs about three times its delay at SS.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set critical [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 150 -group_path_count 1000000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set critical [[sta::sta_to_db_net $net] getName] 1
+    }
+  }
+}
+set listing [open $::env(RESULTS_DIR)/func_critical_nets.txt w]
+puts $listing [join [dict keys $critical] \n]
+close $listing
+utl::info FLW 951 "[dict size $critical] nets on functional paths within 150 ps of setup"

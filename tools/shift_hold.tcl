@@ -16,73 +16,27 @@ read_sdc $::env(KOTO_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 
-# Scan-only nets
 # ------------------------------------------------------------
-# Hold buffers may go only on nets that carry the chains alone: nets whose
-# loads are scan inputs of flops or lanes, scan_out ports, or buffers and
-# inverters that drive such nets. Every other net is kept from the repair,
-# so that no functional path takes a hold buffer here (6,731 of them broke
-# functional setup by 445 ps, top-final-18).
+# Functional nets kept
+# ------------------------------------------------------------
+# The nets of functional setup paths within 150 ps of the limit, listed by
+# the routed repair, are kept from this repair, so that no functional path
+# takes a hold buffer that it has no room for. On top-final-18, with no such
+# list, 6,731 hold buffers broke functional setup by 445 ps, and on
+# top-final-20 six of them on the cfg_clk chain's scan input broke it by
+# 62 ps.
 set block [ord::get_db_block]
-proc scan_load {iterm} {
-  set pin  [[$iterm getMTerm] getName]
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "koto_lane"} {
-    return [string match {scan_in*} $pin]
-  }
-  return [expr {$pin eq "SI"}]
-}
-set scan_only [dict create]
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $scan_only $name] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set ok 1
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      incr loads
-      set master [[$iterm getInst] getMaster]
-      if {[scan_load $iterm]} {
-        continue
-      }
-      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-        set out [[[$iterm getInst] findITerm Y] getNet]
-        if {$out ne "NULL" && [dict exists $scan_only [$out getName]]} {
-          continue
-        }
-      }
-      set ok 0
-      break
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        incr loads
-        if {![string match {scan_out*} [$bterm getName]]} {
-          set ok 0
-        }
-      }
-    }
-    if {$ok && $loads > 0} {
-      dict set scan_only $name 1
-      set changed 1
-    }
-  }
-}
+set listing [open $::env(RESULTS_DIR)/func_critical_nets.txt]
 set kept {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![dict exists $scan_only [$net getName]] && ![$net isDoNotTouch]} {
+foreach name [split [read $listing] \n] {
+  set net [$block findNet $name]
+  if {$name ne "" && $net ne "NULL" && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend kept $net
   }
 }
-utl::info FLW 950 "shift hold: [dict size $scan_only] scan-only nets open to repair, [llength $kept] nets kept"
+close $listing
+utl::info FLW 950 "shift hold: [llength $kept] functional nets kept from repair"
 
 repair_routed_timing -rounds 2 -hold_margin 12 -skip_design -extract_args [list -ext_model_file $::env(RCX_RULES)]
 foreach net $kept {
