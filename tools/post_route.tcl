@@ -22,13 +22,15 @@ repair_routed_timing -rounds 3 -hold_margin 5 -design_args {-slew_margin 20} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 check_placement
 
-# Nets on functional setup paths with less than 150 ps of slack at SS are
-# listed for the shift-mode hold step, which may not buffer them: a hold
-# fix at FF costs about three times its delay at SS.
+# Nets through which some functional setup path has less than 150 ps of
+# slack at SS are listed for the shift-mode hold step, which may not buffer
+# them: a hold fix at FF costs about three times its delay at SS. Each net
+# is judged by its driver's slack, which covers every path through it.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set critical [dict create]
-foreach path_end [find_timing_paths -path_delay max -slack_max 150 -group_path_count 1000000 -endpoint_path_count 1] {
-  foreach pin [[$path_end path] pins] {
+foreach pin [concat [get_pins -hierarchical * -filter "direction == output"] [get_ports -filter "direction == input"]] {
+  set slack [get_property $pin slack_max]
+  if {$slack ne "" && $slack ne "INF" && $slack < 150} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
       dict set critical [[sta::sta_to_db_net $net] getName] 1

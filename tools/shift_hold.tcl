@@ -19,8 +19,8 @@ set_dont_use [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_SL]
 # ------------------------------------------------------------
 # Functional nets kept
 # ------------------------------------------------------------
-# The nets of functional setup paths within 150 ps of the limit, listed by
-# the routed repair, are kept from this repair, so that no functional path
+# The nets through which a functional setup path has less than 150 ps of
+# slack, listed by the routed repair, are kept from this repair, so that no functional path
 # takes a hold buffer that it has no room for. On top-final-18, with no such
 # list, 6,731 hold buffers broke functional setup by 445 ps, and on
 # top-final-20 six of them on the cfg_clk chain's scan input broke it by
