@@ -461,3 +461,91 @@ larger configuration fence, a slew repair after the routed repair, the
 port buffer kept from repair, a shift-mode hold step on the routed top
 that does not load both modes at once, and a shallower launch tree in the
 lane to close the window through its views.
+
+2.16 lane-final-6 and lane-final-7: the launch tree for the window through the views
+------------------------------------------------------------------------------------
+
+Through the lanes' views the top missed the window by 5.8 ps (late side)
+and 10.8 ps (early side) at SS on top-final-15. The views of lane-final-5
+give each stream bit and fwd_clk an arc of 170 to 190 ps from tx_clk. The
+top derates each arc whole, and each arc holds an early and a late table
+about 10 ps apart, because the kit's input pins have a range of
+capacitance (0.94 to 1.20 fF on a BUFx6f in SLVT) and the view keeps both
+ends. A view written without the derate lines gave the same tables, so
+the split does not come from the view's constraints. A further 2 ps came
+from the scan_mode arcs of the clock muxes, whose slow edges set the
+muxes' late output slew in the view.
+
+The launch tree was shortened at its root, where the tree builder had put
+a buffer between the tx_clk mux and the trunk. Each change was judged by
+writing the routed lane's views and timing top-final-15 with them, with
+the flow's extraction at SS (ps).
+
+========================================================  =========  ==========
+Change                                                    Late side  Early side
+========================================================  =========  ==========
+lane-final-5 views, top-final-15 as signed off            -6.6       -11.8
+root buffer out, mux in SLVT (launch tree 110-130 to      -3.3       -8.5
+92-110 ps)
+and the top's east buffers in SLVT (BUFx6f) for BUFx4     +3.7       -5.8
+in RVT
+and leaves of BUFx12f, trunk of BUFx16f, fwd_clk driver   -5.2       -1.2
+in SLVT (dropped: the launch skew widened by 4 ps)
+root buffer out, mux beside the trunk, tx_clk port        -1.1       -0.1
+buffer of BUFx12f, fwd_clk driver in LVT (lane-final-6)
+and the scan_mode arcs left out of the views              -0.1       +0.9
+with lane-final-7 (below)                                 +0.9       +0.7
+========================================================  =========  ==========
+
+The lane's own whole run on lane-final-6, without the bench, mutant and
+coverage checks (lane-signoff-5), then failed two items. Shift-mode hold at
+the stream pins missed by 7.9 ps at SS, because the shorter launch tree
+put the launch registers ahead of the scan_clk mean arrival, and two more
+delay cells now stand ahead of the launch mux's scan_clk input. An INVx1
+on scan_en's tree drove 22 fF at 358 ps of slew, where the flow read 34 ps,
+since its repairs pass over nets held by case analysis; the repair after
+the tree now buffers those nets too (repair_design -case_ports). Both went
+into lane-final-7, whose own window reads -20.5 to +19.6 ps at SS.
+
+2.17 top-final-16 to top-final-22: port buffers, slew, fences and shift hold
+----------------------------------------------------------------------------
+
+The top was laid out again with the lane of lane-final-7 and the fixes
+below, each from a report of top-final-15 or of the run before it.
+
+- Port buffers. On top-final-16 five AXI read data outputs met an AND2 with
+  no buffer after placement, since the timing-driven placer and the
+  resizing after it take out buffers. Port buffering now runs ahead of
+  global placement and its buffers are kept from every repair. The
+  floorplan check fails a port that meets logic without a buffer, after
+  placement and on the final layout; on the placement of top-final-15 it
+  fails at s_axi_rdata[12].
+- Fences. The 30 configuration cells "outside their fence" stood where the
+  fill and configuration fences overlapped by 5.8 um, which the legality
+  check counts as outside both. The fences now meet halfway between their
+  pin groups, each is checked to hold its cells at 50%, and no two may
+  overlap (specification, section 7.4). Sign-off's legality check passed
+  on top-final-21.
+- Slew. The 526 ps net of top-final-15 read 265 ps in the flow's
+  extraction, and the scan_mode trunk, which repair had sized down to
+  BUFx2 (339 ps), reads 131 ps there. The scan_mode buffers are now kept as
+  built, and the routed repair keeps a 20% slew margin. A 20% margin at
+  placement (top-final-17) and a 150 um wire bound (top-final-16) were
+  tried first: both strung long nets through chains of small buffers that
+  setup repair kept (-83.7 and -201.7 ps) and were dropped.
+- Skew. A tree bound of 25 ps (top-final-18) deepened the register tree,
+  gave cfg_clk three more delay cells, and broke shift hold into the
+  configuration by 101 ps, so the bound stays at 40 ps.
+- Clock branches. On top-final-19 the register tree's one delay step stood
+  at the core_clk port and drove the whole wire to the tree's root,
+  155 ps for a 30 ps step, which left the top's registers 140 ps after the
+  lanes'. It now stands beside the root; on top-final-20 the top's, cfg_clk
+  and lane registers meet at 444, 444 and 443 ps at SS after the tree.
+- Shift hold. The route stage now repairs shift-mode hold in a session of
+  its own before the fill, with the shift constraints alone. On
+  top-final-18 it put 6,731 hold buffers on functional paths (-445 ps of
+  setup); fenced to scan-only nets (top-final-20) it still delayed the
+  cfg_clk chain's scan input, which is timed in the functional mode
+  (-62.3 ps); with the nets of functional paths within 150 ps of setup
+  kept (top-final-21) it missed a branch that was not on its endpoint's
+  worst path (-16.6 ps). Each net is now judged by its driver's slack.
