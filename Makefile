@@ -19,6 +19,7 @@ all: bench lane-place top-place
 # ------------------------------------------------------------
 include tools/tools.mk
 -include tools/equiv.mk
+-include tools/mutant_proofs.mk
 -include tools/scan.mk
 -include tb/tb.mk
 -include flow/flow.mk
@@ -178,9 +179,13 @@ SIGNOFF_STEPS := signoff-lane signoff-top flat-timing launch-window scan-shift i
 
 # Only SIGNOFF PASS passes: an open verdict, with every miss pending, fails
 # the step all the same.
+# SIGNOFF_FLAGS passes more options, such as --record after a change that
+# moves the figures.
+SIGNOFF_FLAGS ?=
+
 define whole_signoff
 	@mkdir -p $(BUILD)/signoff
-	-signoff run signoff/$(1).toml -j $(NUM_CORES) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1
+	-signoff run signoff/$(1).toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1
 	@grep -v "^PASS\|^N/A" $(BUILD)/signoff/$(1).log
 	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$(1).log
 endef
