@@ -355,9 +355,9 @@ write to its bank pair its data reaches the lane's input register at edge
 e + 6, a latency of 6. The first group of a sweep is read as soon as the
 lane starts. Every later group waits for the group before it to start. The
 start edge of a group is the edge at which the decoders take its blocks and
-begin to decode it, and the first read of the next group enters the request
-register at that same edge, provided the lane holds a queue credit, as it
-does once every earlier read has been granted at its bank pair.
+begin to decode it, and while the lane runs the first read of the next
+group enters the request register at that same edge. Every earlier read has
+reached the lane by then, so nothing holds that read back.
 
 The start edge is seen in the stream. With the lane's transmitter idle and a
 credit in hand, the first beat of a group's first burst is launched at
