@@ -19,6 +19,7 @@ all: bench lane-place top-place
 # ------------------------------------------------------------
 include tools/tools.mk
 -include tools/equiv.mk
+-include tools/mutant_proofs.mk
 -include tools/scan.mk
 -include tb/tb.mk
 -include flow/flow.mk
