@@ -549,3 +549,164 @@ below, each from a report of top-final-15 or of the run before it.
   (-62.3 ps); with the nets of functional paths within 150 ps of setup
   kept (top-final-21) it missed a branch that was not on its endpoint's
   worst path (-16.6 ps). Each net is now judged by its driver's slack.
+
+On top-final-22 the top places 38,104 cells, 23,417 more than the 14,687
+of synthesis, tap and edge cells left out. The kinds below are counted by
+scripts/cell_kinds.py from the final DEF, by the names that the flow and
+its scripts give to the cells they add.
+
+========================  =======  ===============================================
+Kind                      Cells    Added by
+========================  =======  ===============================================
+slew and load buffers     14,277   design repair after placement and on the routed
+                                   top, on the long bank, fill and crossbar nets
+timing repair buffers     4,881    setup repair after placement, the tree and routing
+hold buffers              2,836    hold repair after the tree (both modes) and the
+                                   shift-mode step on the routed top
+port buffers              964      port buffering and the east port buffers
+clock buffers             366      the tree builder and the hand-built branches
+repair restructuring      172      setup repair
+scan_mode buffers         9        the scan_mode tree
+========================  =======  ===============================================
+
+Each kind answers a violation that its repair found in a mode that needs
+it, and none was found to serve no path. Whether single slew buffers could
+go was not looked at buffer by buffer. Most of the slew buffers sit on the
+fill data, which fans out to all sixteen bank pairs, and on the bank
+outputs to the four crossbar selects.
+
+2.18 The surviving mutants after the bench's new tests
+------------------------------------------------------
+
+The lane's mutant check of run lane-signoff-4 left mutants 8, 9, 90, 95,
+97 and 110 uncaught, and the top's check of top-signoff-3 left mutant 26.
+The tests of commit 5546ff6 catch 110. Of the rest, 97 and 9 change what
+the ports see and now have tests, and 8, 90, 95 and 26 are argued to change
+nothing that the bench can see. Each argument stands in the header of the
+mutant's patch in tb/mutants, and ``make mutant-proofs`` (tools/) builds
+each mutated copy and proves it against the RTL.
+
+Mutant 97 inverts advance_early in the corner turn, so the first read of
+every later group waits one cycle after the decoders start the group before
+it. The interface did not say when that read goes, so nothing could hold
+it. Section 5.4 of the interface now gives the start edge, its distance to
+the group's first beat (13 edges at eight decoders) and the edge at which a
+read held by fill beats arrives (the last beat's edge + 7). The latency run
+holds the pair of the second group's first block on each lane in turn, and
+LATENCY_MAX must equal the hold's last edge + 7 less the start edge. On a
+simulator copy of the RTL with the mutant switched in, the same seed gives
+the lines below.
+
+::
+
+    lane 0: start edge 4976, hold ends at edge 5008, LATENCY_MAX 39, expected 39     RTL
+    lane 0: start edge 4976, hold ends at edge 5008, LATENCY_MAX 38, expected 39     mutant 97
+
+Mutant 9 holds scan_clk at 0 at the lane's ret_clk mux, which shows only
+while scan_mode is 1. The credits run now ends with lanes 0 and 2 waiting
+on one credit, stops core_clk and cfg_clk, raises scan_mode with scan_en at
+0 and runs scan_clk at its 5 ns period. The credits freed then must carry
+both sweeps out within 400 scan_clk cycles. With the mutant, each lane
+sends 1 of its 4 bursts. Section 2.5 of the interface says how the block
+works in that mode. scan_en stays 0 because the chains exist only in the
+layout's netlist, so a run with scan_en at 1 would behave differently on
+the RTL and on the netlist that gatesim runs.
+
+The mutant checks with the new bench (``signoff run --only mutants``, on
+three threads, 546 s for the lane and 1,468 s for the top) give the
+figures below, against the runs that left build/signoff.
+
+=============================  =====================  ===================
+Level and draw                 Before                 Now
+=============================  =====================  ===================
+koto_lane, all (of 30)         28 caught              29 caught
+koto_lane, control (of 20)     16 caught              18 caught
+koto_lane, survivors           8, 9, 90, 95, 97, 110  8, 90, 95
+koto_crd, all (of 30)          29 caught              29 caught
+koto_crd, control (of 20)      20 caught              20 caught
+koto_crd, survivors            26                     26
+=============================  =====================  ===================
+
+::
+
+    koto_lane: PASS  mutants  2 of 2 items passed, 546 s
+    9,all,caught,test=credits,rtl/common/koto_clock_mux.sv:26: u_core_mux.scan_clk stuck at 0 at pin B1 of u_ret_mux.u_mux
+    97,control,caught,test=latency,rtl/lane/koto_corner_turn.sv:54: 'decoded_valid && tile_full[target]' inverted ...
+    koto_crd:  PASS  mutants  2 of 2 items passed, 1468 s
+
+``--only bench,coverage`` passed coverage at both levels, and every bench
+run passed, but the bench check failed at both levels on one item, since
+the design files then gave scan_clk no period. Commit 50f94e1 gives it
+5.0 ns.
+
+::
+
+    FAIL  bench  17 of 18 items passed, 343 s
+          fail clock/scan_clk: period_ns is null; the runs applied 5.0 ns
+    PASS  coverage  3 of 3 items passed, 347 s
+    figures: bench_read_latency_cycles=6 bench_lane_throughput_pct=98.7
+
+With that commit, ``--only bench`` passes at both levels::
+
+    koto_lane: PASS  bench  18 of 18 items passed, 174 s
+    koto_crd:  PASS  bench  21 of 21 items passed, 185 s
+
+The proofs end as below.
+
+No proof of the four was completed. ``make mutant-proofs`` ends each one
+undecided, which fails, and lane mutant 95 turned out to differ at the
+lane's own ports.
+
+=======  ============  ============================  ==========================================
+Mutant   Unit          Checker, budget               Outcome
+=======  ============  ============================  ==========================================
+8        koto_lane     eqcheck, 1,500 s, 1 thread    undecided (exit 2), no relation found
+90       koto_lane     eqcheck, 1,500 s, 1 thread    undecided (exit 2), wall budget used up
+95       koto_lane     eqcheck, 1,500 s, 1 thread    NOT-EQUIVALENT (exit 1), req_addr, frame 58
+26       koto_decoder  eqcheck, 600 s, twice         undecided (exit 2), no relation found
+26       koto_decoder  yosys-abc dprove, 1,800 s     undecided, clock gates as latches
+26       koto_decoder  yosys-abc dprove, 1,400 s     undecided, clock gates as enables
+97       koto_lane     eqcheck (the bad input)       NOT-EQUIVALENT (exit 1), as it must
+=======  ============  ============================  ==========================================
+
+Mutant 95 holds the first start of a sweep until the front counter has run
+16 cycles. Through the top the first group's reads take exactly that long
+at the least, so the bench cannot see it, but at the lane's ports a read
+may return sooner, and eqcheck shows the difference there. Its argument
+therefore needs the top's read latency, and it is left out of the proofs.
+The miter of yosys-abc is weak on this decoder: a mutant of the same line
+at position 61, which changes the decoded values, also ended undecided
+after 300 s, and bounded model checking stopped at frame 8. The four stay
+survivors, argued in their patches but not proved.
+
+The new latency step was also run on a four-decoder simulator copy, where
+it gives LATENCY_MAX as expected on all four lanes (43 to 45). That run
+fails in the latency run's older peak check (128 beats over 248 cycles,
+expected a beat every 2), which the bench's four-decoder build does not
+run. Not run: gatesim of the scan-mode step on the synthesized and routed
+The proofs (``make mutant-proofs``, the equivalence checker on one
+thread) ended as below, and none of the four arguments is proved.
+
+========  ===================================  ==========================================
+Mutant    Result                               Note
+========  ===================================  ==========================================
+lane 8    undecided after 1,500 s (exit 2)     argument stands in its patch, unproved
+lane 90   undecided after 1,500 s (exit 2)     argument stands in its patch, unproved
+lane 95   not equivalent: req_addr differs     at the lane's own ports a read can return
+          in frame 58                          sooner than the top ever returns it; through
+                                               the top at eight decoders it has no slack,
+                                               which nothing proves
+top 26    undecided, twice after 600 s; a      drops only order-0 codewords of 1 to 7 bits
+          second prover undecided after        that end at payload position 122, which both
+          1,800 s and 1,400 s                  designs then mark failed with value 0
+========  ===================================  ==========================================
+
+The second prover's set-up is weak: a mutant on the same line that does
+change decoded values also came back undecided. ``make
+mutant-proofs-negative`` feeds the proof mutant 97 and passes only on a
+difference, which it finds.
+
+The latency run's older peak check fails at four decoders ("128 beats
+over 248 cycles, expected a beat every 2"); the four-decoder bench runs
+decode, malformed, reset_ret and workload only, so this was hidden until
+the new step was tried there.
