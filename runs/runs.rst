@@ -657,22 +657,22 @@ No proof of the four was completed. ``make mutant-proofs`` ends each one
 undecided, which fails, and lane mutant 95 turned out to differ at the
 lane's own ports.
 
-=======  ============  ============================  ==========================================
-Mutant   Unit          Checker, budget               Outcome
-=======  ============  ============================  ==========================================
-8        koto_lane     eqcheck, 1,500 s, 1 thread    undecided (exit 2), no relation found
-90       koto_lane     eqcheck, 1,500 s, 1 thread    undecided (exit 2), wall budget used up
-95       koto_lane     eqcheck, 1,500 s, 1 thread    NOT-EQUIVALENT (exit 1), req_addr, frame 58
-26       koto_decoder  eqcheck, 600 s, twice         undecided (exit 2), no relation found
-26       koto_decoder  yosys-abc dprove, 1,800 s     undecided, clock gates as latches
-26       koto_decoder  yosys-abc dprove, 1,400 s     undecided, clock gates as enables
-97       koto_lane     eqcheck (the bad input)       NOT-EQUIVALENT (exit 1), as it must
-=======  ============  ============================  ==========================================
+=======  ============  ==================================  ============================================
+Mutant   Unit          Checker and budget, one thread      Outcome
+=======  ============  ==================================  ============================================
+8        koto_lane     equivalence checker, 1,500 s        undecided (exit 2), no relation found
+90       koto_lane     equivalence checker, 1,500 s        undecided (exit 2), wall budget used up
+95       koto_lane     equivalence checker, 1,500 s        NOT-EQUIVALENT (exit 1), req_addr, frame 58
+26       koto_decoder  equivalence checker, 600 s, twice   undecided (exit 2), no relation found
+26       koto_decoder  yosys-abc dprove, 1,800 s           undecided, clock gates as latches
+26       koto_decoder  yosys-abc dprove, 1,400 s           undecided, clock gates as enables
+97       koto_lane     equivalence checker (bad input)     NOT-EQUIVALENT (exit 1), as it must
+=======  ============  ==================================  ============================================
 
 Mutant 95 holds the first start of a sweep until the front counter has run
 16 cycles. Through the top the first group's reads take exactly that long
 at the least, so the bench cannot see it, but at the lane's ports a read
-may return sooner, and eqcheck shows the difference there. Its argument
+may return sooner, and the equivalence checker shows the difference there. Its argument
 therefore needs the top's read latency, and it is left out of the proofs.
 The miter of yosys-abc is weak on this decoder: a mutant of the same line
 at position 61, which changes the decoded values, also ended undecided
@@ -684,29 +684,4 @@ it gives LATENCY_MAX as expected on all four lanes (43 to 45). That run
 fails in the latency run's older peak check (128 beats over 248 cycles,
 expected a beat every 2), which the bench's four-decoder build does not
 run. Not run: gatesim of the scan-mode step on the synthesized and routed
-The proofs (``make mutant-proofs``, the equivalence checker on one
-thread) ended as below, and none of the four arguments is proved.
-
-========  ===================================  ==========================================
-Mutant    Result                               Note
-========  ===================================  ==========================================
-lane 8    undecided after 1,500 s (exit 2)     argument stands in its patch, unproved
-lane 90   undecided after 1,500 s (exit 2)     argument stands in its patch, unproved
-lane 95   not equivalent: req_addr differs     at the lane's own ports a read can return
-          in frame 58                          sooner than the top ever returns it; through
-                                               the top at eight decoders it has no slack,
-                                               which nothing proves
-top 26    undecided, twice after 600 s; a      drops only order-0 codewords of 1 to 7 bits
-          second prover undecided after        that end at payload position 122, which both
-          1,800 s and 1,400 s                  designs then mark failed with value 0
-========  ===================================  ==========================================
-
-The second prover's set-up is weak: a mutant on the same line that does
-change decoded values also came back undecided. ``make
-mutant-proofs-negative`` feeds the proof mutant 97 and passes only on a
-difference, which it finds.
-
-The latency run's older peak check fails at four decoders ("128 beats
-over 248 cycles, expected a beat every 2"); the four-decoder bench runs
-decode, malformed, reset_ret and workload only, so this was hidden until
-the new step was tried there.
+netlists, and the whole sign-off at either level.
