@@ -331,3 +331,63 @@ The items still open in the sign-off pending list are these:
 The lane's whole sign-off run passed before the testbench gained its last
 tests, and was not run again with them. The lane's layout has not changed
 since.
+
+12 Timing view against the layout
+=================================
+
+The top's Liberty view was timed in place of the top and compared with
+the top's own layout at SS, TT and FF, by ``make view-check`` on the views
+that ``make handoff`` wrote from run top-final-15 on lane-final-5. The
+layout side is the top's final netlist with its extracted parasitics and
+the lanes' timing views, as the top's sign-off times it. The view side is
+a wrapper netlist that holds one instance of ``koto_crd`` with the same
+60 ports (1,012 bits). Both read the functional SDC, with the same clocks,
+uncertainty, derates, drivers, loads and port delays, less the lines that
+name the top's inner pins, one corner a session.
+
+In both designs the port delays count from each clock's edge at its
+port. Sign-off counts them from the register nearest the mean clock
+arrival instead, which a view cannot name, so the slacks below are not
+sign-off's own figures. Only the difference between the two designs is
+used.
+
+The difference in port slack, the view's less the layout's, is listed
+below in ps. Data ports are every port but the clocks, the stream outputs
+and laneN_fwd_clk, and their count is of the bits timed for setup and for
+hold.
+
+=======  ===========  ==============  ==============  ================  ================
+Corner   Data timed   Data setup      Data hold       Stream setup      Stream hold
+=======  ===========  ==============  ==============  ================  ================
+SS       366 / 403    -0.91 to +0.13  -0.45 to +1.50  -39.09 to -36.30  -39.13 to -36.20
+TT       366 / 403    -0.75 to +0.12  -0.26 to +1.37  -29.18 to -27.53  -29.25 to -27.52
+FF       366 / 403    -0.59 to +0.14  -0.23 to +1.19  -24.31 to -23.25  -24.37 to -23.29
+=======  ===========  ==============  ==============  ================  ================
+
+The view times every data port within 2 ps of the layout at every corner,
+which is the check's limit. The largest difference is 1.50 ps, at the hold
+of scan_in[15] at SS. The 524 stream outputs time 23 to 39 ps worse
+through the view, because a timing view gives no credit for the clock path
+that the stream and laneN_fwd_clk share inside the top. That credit is
+35.5 to 38.3 ps at SS in the top timed with the lanes' views, about the
+size of the loss. The view is therefore safe but pessimistic on the
+forwarded-clock interface, and the launch window report gives the figures
+to use there.
+
+The items listed below were not compared.
+
+- The clock ports (core_clk, cfg_clk, scan_clk and laneN_ret_clk), whose
+  slack is that of the paths inside the block.
+- 193 port sides that neither design times: the scan ports that the
+  functional mode holds or leaves untimed, the reset ports' hold side,
+  the unread AXI address, data and protection bits, the constant AXI response
+  outputs, and laneN_fwd_clk, which is a clock output.
+- laneN_ret_rst_n, which carries only a bound to the lane's inner pin.
+  The view leaves out every exception that ends on an inner pin.
+- The shift mode. The top's view is written in the functional mode only,
+  and the shift mode is timed from the handed-off shift SDC on the
+  netlist and SPEF.
+- Paths inside the block, pin capacitances, and the view's transition
+  and capacitance limits.
+- Parasitics other than the platform's one set of extraction rules, which
+  serve all three corners.
