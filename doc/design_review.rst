@@ -1,44 +1,3 @@
-   * - L11
-     - The plan puts the launch group on a local tree under 50 ps, but the
-       built launch tree was 110 to 130 ps deep, so the arcs through a
-       lane's view were 170 to 190 ps long and the window through the
-       views missed by 5.8 and 10.8 ps at SS (top-signoff-3).
-     - high
-     - The tree builder's root buffer is taken out and the clock mux, now
-       an SLVT cell, drives the trunk beside it; the fwd_clk driver is an
-       LVT cell; the top's east buffers are SLVT cells; and the static
-       scan_mode arcs are left out of the views (specification, section
-       8.2).
-     - The top's sign-off slack check, output setup and hold through the
-       views (top-signoff-4 on top-final-22), and make launch-window, flat
-       and through the views at SS and FF
-   * - L12
-     - The top's routed repair runs in the functional mode only, so shift
-       hold at two lanes' scan inputs missed by 9.1 ps at FF, and a shift
-       repair free to buffer any net broke functional setup (top-final-18,
-       top-final-20, top-final-21).
-     - medium
-     - A step of its own on the routed top repairs shift hold with the
-       shift constraints alone, and keeps every net through which a
-       functional setup path has less than 150 ps of slack.
-     - The top's sign-off slack check in both modes (top-signoff-4) and
-       flat timing in both modes, passing
-   * - L13
-     - The fill and configuration fences overlapped by 5.8 um, and 30 cells
-       there counted as outside both.
-     - low
-     - The fences meet halfway between their pin groups; each is checked
-       to hold its cells at 50%, and no two may overlap (specification,
-       section 7.4).
-     - The sign-off placement check (top-signoff-4), passing
-   * - L14
-     - The top's core_clk skew was 60.0 ps at SS against the 60 ps limit
-       (flat timing on top-final-15).
-     - low
-     - The register tree's delay step stands beside the tree's root; a
-       tighter skew bound for the tree builder was tried and dropped, since
-       it deepened the tree (top-final-18).
-     - make flat-timing: 56.3 ps at SS on top-final-22
 .. ============================================================
 .. design_review.rst
 .. Faults found in the plan, their fixes and tests
@@ -349,3 +308,44 @@ close of the layout work.
      - The chain trace of the scan shift simulation (make scan-shift),
        which fails on a synchronizer flop in a chain, passing on both
        levels since lane-final-2
+   * - L11
+     - The plan puts the launch group on a local tree under 50 ps, but the
+       built launch tree was 110 to 130 ps deep, so the arcs through a
+       lane's view were 170 to 190 ps long and the window through the
+       views missed by 5.8 and 10.8 ps at SS (top-signoff-3).
+     - high
+     - The tree builder's root buffer is taken out and the clock mux, now
+       an SLVT cell, drives the trunk beside it; the fwd_clk driver is an
+       LVT cell; the top's east buffers are SLVT cells; and the static
+       scan_mode arcs are left out of the views (specification, section
+       8.2).
+     - The top's sign-off slack check, output setup and hold through the
+       views (top-signoff-4 on top-final-22), and make launch-window, flat
+       and through the views at SS and FF
+   * - L12
+     - The top's routed repair runs in the functional mode only, so shift
+       hold at two lanes' scan inputs missed by 9.1 ps at FF, and a shift
+       repair free to buffer any net broke functional setup (top-final-18,
+       top-final-20, top-final-21).
+     - medium
+     - A step of its own on the routed top repairs shift hold with the
+       shift constraints alone, and keeps every net through which a
+       functional setup path has less than 150 ps of slack.
+     - The top's sign-off slack check in both modes (top-signoff-4) and
+       flat timing in both modes, passing
+   * - L13
+     - The fill and configuration fences overlapped by 5.8 um, and 30 cells
+       there counted as outside both.
+     - low
+     - The fences meet halfway between their pin groups; each is checked
+       to hold its cells at 50%, and no two may overlap (specification,
+       section 7.4).
+     - The sign-off placement check (top-signoff-4), passing
+   * - L14
+     - The top's core_clk skew was 60.0 ps at SS against the 60 ps limit
+       (flat timing on top-final-15).
+     - low
+     - The register tree's delay step stands beside the tree's root; a
+       tighter skew bound for the tree builder was tried and dropped, since
+       it deepened the tree (top-final-18).
+     - make flat-timing: 56.3 ps at SS on top-final-22
