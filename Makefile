@@ -211,11 +211,13 @@ signoff: lane-views top-final
 	test $$failed -eq 0
 
 # ------------------------------------------------------------
-# Layout picture of the routed top for the README
+# Layout pictures of the routed top and lane for the README
 # ------------------------------------------------------------
 picture: top-final
 	KOTO_DEF=$(BUILD)/koto_crd/final/koto_crd.def KOTO_IMAGE=doc/koto_crd.png KOTO_RESOLUTION=0.8 \
 	  KOTO_EXTRA_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(BUILD)/koto_lane/final/koto_lane.lef" \
+	  $(call picture_script,flow/common/picture.tcl)
+	KOTO_DEF=$(BUILD)/koto_lane/final/koto_lane.def KOTO_IMAGE=doc/koto_lane.png KOTO_RESOLUTION=0.25 \
 	  $(call picture_script,flow/common/picture.tcl)
 
 clean:
