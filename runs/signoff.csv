@@ -3,35 +3,35 @@ koto_crd,bench_lane_throughput_pct,98.7
 koto_crd,bench_read_latency_cycles,6
 koto_crd,bench_workload_end_ns,2466
 koto_crd,bench_workload_start_ns,995
-koto_crd,cell_area_um2,5474.4
+koto_crd,cell_area_um2,5511.74
 koto_crd,core_area_um2,102135
 koto_crd,die_area_um2,104129
 koto_crd,excepted_endpoints,2096
 koto_crd,exceptions,21
-koto_crd,hold_slack_ns,-0.010809
+koto_crd,hold_slack_ns,0.002052
 koto_crd,max_delays_ns,0.3
 koto_crd,multicycles,-1
 koto_crd,period_ns,0.70922
-koto_crd,power_mw,84.6512
-koto_crd,setup_slack_ns,-0.005791
-koto_crd,synth_cells,14597
+koto_crd,power_mw,84.2859
+koto_crd,setup_slack_ns,0.001903
+koto_crd,synth_cells,14651
 koto_crd,timed_endpoints,24330
-koto_crd,wire_length_um,926521
+koto_crd,wire_length_um,932343
 koto_lane,bench_lane_throughput_pct,98.7
 koto_lane,bench_read_latency_cycles,6
 koto_lane,bench_workload_end_ns,2466
 koto_lane,bench_workload_start_ns,995
-koto_lane,cell_area_um2,5929.5
+koto_lane,cell_area_um2,5888.02
 koto_lane,core_area_um2,7790.36
 koto_lane,die_area_um2,8176.32
 koto_lane,excepted_endpoints,290
 koto_lane,exceptions,15
-koto_lane,hold_slack_ns,0.000752
+koto_lane,hold_slack_ns,0.005787
 koto_lane,max_delays_ns,1.00922
 koto_lane,multicycles,-1
 koto_lane,period_ns,0.70922
-koto_lane,power_mw,10.4013
-koto_lane,setup_slack_ns,0.01478
-koto_lane,synth_cells,36795
-koto_lane,timed_endpoints,27069
-koto_lane,wire_length_um,193555
+koto_lane,power_mw,10.5109
+koto_lane,setup_slack_ns,0.014696
+koto_lane,synth_cells,36790
+koto_lane,timed_endpoints,27053
+koto_lane,wire_length_um,191612
