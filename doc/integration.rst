@@ -267,21 +267,21 @@ given. Timing is at SS (0.63 V, 100 C) with the 5% derate unless marked.
 ===========================================  ==============================  ====================================
 Figure                                       Value                           Run
 ===========================================  ==============================  ====================================
-register-to-register setup, flat             +5.4 ps                         flat timing on top-final-15
-register-to-register hold, flat              +3.9 ps                         flat timing on top-final-15
-launch window at the pins, flat              -31.1 to +26.0 ps SS,           flat timing on top-final-15
-                                             -20.3 to +14.9 ps FF
-launch window through the lanes' views       -5.8 ps setup, -10.8 ps hold    top-signoff-3
-shift-mode hold at FF                        -9.1 ps (-7.3 ps flat)          top-signoff-3, flat timing
-core_clk arrival at the top's registers      393 ps SS, 252 ps FF            top-signoff-3
-cfg_clk arrival at the top's registers       427 ps SS, 235 ps FF            top-signoff-3
-laneN_fwd_clk from the core_clk pin          at most 563.1 ps SS             flat timing on top-final-15
-static IR drop, top grid                     1.30% VDD, 1.11% VSS            top-signoff-3
-static IR drop, lane grid                    0.32% VDD, 0.36% VSS            lane-signoff-4
-static IR drop, summed                       1.62% VDD, 1.47% VSS            ir-sum on the two runs above
-power on the sustained workload              84.7 mW, 61.7 mW of it SRAM     top-signoff-3
+register-to-register setup, flat             +9.3 ps                         flat timing on top-final-22
+register-to-register hold, flat              +12.5 ps SS, +8.3 ps FF         flat timing on top-final-22
+launch window at the pins, flat              -14.5 to +21.7 ps SS,           launch window on top-final-22
+                                             -8.9 to +13.0 ps FF
+launch window through the lanes' views       +1.9 ps late side, +2.1 ps      top-signoff-5
+                                             early side (margins) at SS
+shift-mode hold at FF                        +5.0 ps (+8.3 ps flat)          top-signoff-5, flat timing
+core_clk skew in the top                     56.3 ps SS, 27.1 ps FF          flat timing on top-final-22
+laneN_fwd_clk from the core_clk pin          at most 530.4 ps SS             flat timing on top-final-22
+static IR drop, top grid                     1.13% VDD, 1.05% VSS            top-signoff-5
+static IR drop, lane grid                    0.27% VDD, 0.28% VSS            lane-signoff-6
+static IR drop, summed                       1.40% VDD, 1.32% VSS            ir-sum on the two runs above
+power on the sustained workload              84.3 mW, 61.6 mW of it SRAM     top-signoff-5
                                              (estimate)
-die                                          273.132 x 381.24 um             top-final-15
+die                                          273.132 x 381.24 um             top-final-22
 ===========================================  ==============================  ====================================
 
 11 Views and open items
@@ -310,27 +310,20 @@ The views carry the caveats listed below.
   takes a 10% derate in place of 5%, and its timing, the block's power and
   the IR drop are estimates.
 - A lane's timing view gives no credit for the clock path that its stream
-  and laneN_fwd_clk share inside the lane. Timed through the views, the
-  stream misses the window (section 10), while flat timing across both
-  levels meets it, so the launch window report is the figure to use.
+  and laneN_fwd_clk share inside the lane, so the window through the views
+  is met with less to spare (section 10) than flat timing across both
+  levels shows. The launch window report gives both.
 - The static IR figures assume ideal supplies on the M7 straps
   (section 8).
 - The DRC deck ran on a sample of the die's windows, and the LVS check
   traced the metal to the cells' and macros' pins without extracting
   devices, since the PDK has no LVS deck.
 
-The items still open in the sign-off pending list are these:
-
-- the launch window through the lanes' views, above;
-- shift-mode hold at two lanes' scan inputs, which the routed repair does
-  not mend because it runs in the functional mode only;
-- 14 pins over the 320 ps slew limit at SS, the worst 526 ps;
-- s_axi_rdata[12] without its port buffer;
-- 30 configuration cells outside their placement fence.
-
-The lane's whole sign-off run passed before the testbench gained its last
-tests, and was not run again with them. The lane's layout has not changed
-since.
+Both levels pass their whole sign-off (lane-signoff-6 and top-signoff-5),
+and no sign-off item is open. The project's pending list keeps two rows of
+its own flow check, which reports unconstrained endpoints (the lanes' pins
+timed through their views, laneN_fwd_clk and the first stages of the reset
+synchronizers) that the sign-off's constrained check passes.
 
 12 Timing view against the layout
 =================================

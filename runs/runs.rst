@@ -42,6 +42,15 @@ top-final-11           koto_crd     routed      -8.6      -2,111.4     -11.5  no
 top-signoff-2          koto_crd     sign-off    -9.4      --           -35.4  not read        0    4,687      whole run on top-final-11, FAIL
 top-final-15           koto_crd     routed      -6.6      -2,058.8     -11.8  not read        0    5,474      fences mended; registers all meet
 top-signoff-3          koto_crd     sign-off    -5.8      --           -10.8  not read        0    5,474      SIGNOFF OPEN, every miss pending
+lane-final-6           koto_lane    routed      +8.5      0            +15.1  0               0    5,887      launch tree shortened, window -19.9/+20.5 SS
+lane-signoff-5         koto_lane    sign-off    +14.4     --           -7.9   0               0    5,887      partial run, FAIL: slew, shift output hold
+lane-final-7           koto_lane    routed      +9.3      0            +14.5  0               0    5,888      shift delays, case-analysis nets repaired
+top-final-19           koto_crd     routed      -122.7    -61,492.3    +31.3  not read        0    not read   after the tree: delay step at the port
+top-final-20           koto_crd     routed      -62.3     -62.3        +0.9   not read        0    not read   shift step on the cfg chain's scan input
+top-final-22           koto_crd     routed      +0.8      0            +0.9   not read        0    5,512      window through the views met, shift +9.5
+top-signoff-4          koto_crd     sign-off    +1.9      --           +2.1   not read        0    5,512      partial run: slack, electrical, placement, clocks
+lane-signoff-6         koto_lane    sign-off    +14.7     --           +5.8   0               0    5,888      SIGNOFF PASS, make signoff at 857a7e1
+top-signoff-5          koto_crd     sign-off    +1.9      --           +2.1   not read        0    5,512      SIGNOFF PASS, make signoff at 857a7e1
 =====================  ===========  ==========  ========  ===========  =====  ==============  ===  =========  ====================================
 
 The top's area column counts standard cells only, except in top-place-1,
@@ -550,7 +559,7 @@ below, each from a report of top-final-15 or of the run before it.
   kept (top-final-21) it missed a branch that was not on its endpoint's
   worst path (-16.6 ps). Each net is now judged by its driver's slack.
 
-On top-final-22 the top places 38,104 cells, 23,417 more than the 14,687
+On top-final-22 the top places 38,104 cells, 23,453 more than the 14,651
 of synthesis, tap and edge cells left out. The kinds below are counted by
 scripts/cell_kinds.py from the final DEF, by the names that the flow and
 its scripts give to the cells they add.
@@ -685,3 +694,76 @@ fails in the latency run's older peak check (128 beats over 248 cycles,
 expected a beat every 2), which the bench's four-decoder build does not
 run. Not run: gatesim of the scan-mode step on the synthesized and routed
 netlists, and the whole sign-off at either level.
+
+2.19 lane-signoff-6 and top-signoff-5: make signoff from a clean checkout
+-------------------------------------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit 857a7e1 with an empty build folder. It rebuilt both levels, whose
+final DEFs equal those of lane-final-7 and top-final-22 byte for byte, ran
+the whole sign-off of the lane and then of the top, and the project's own
+checks. All 8 steps passed in 97 minutes. The two whole runs ended as
+below, and wrote their figures into runs/signoff.csv.
+
+::
+
+    SIGNOFF PASS koto_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS koto_crd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The main figures of both runs are listed below.
+
+=====================================  ==============  ==============
+Figure                                 koto_lane       koto_crd
+=====================================  ==============  ==============
+worst setup, any mode and corner       +14.7 ps        +1.9 ps
+worst hold, any mode and corner        +5.8 ps         +2.1 ps
+hold at FF, functional and shift       +7.8, +5.8 ps   +5.0, +5.0 ps
+static IR drop                         0.28%           1.13%
+power on the workload                  10.5 mW         84.3 mW
+lines and branches covered             99.5%, 99.4%    99.7%, 99.6%
+mutants caught, all and control        96.7%, 90.0%    96.7%, 100.0%
+placed cells                           39,784          38,104
+die area                               8,176.3 um2     104,128.8 um2
+=====================================  ==============  ==============
+
+The top's worst setup and hold at SS are the stream ports timed through
+the lanes' views (lane2_out_data[123] and lane1_out_data[117]), and its
+hold at FF is a bank command register in both modes. The own checks gave
+the figures below.
+
+::
+
+    vt_share:  koto_crd 29.16%, koto_lane 3.53%, koto_crd + 4 x koto_lane 8.48% SLVT: PASS
+    ir_sum:    VDD 0.265% + 1.134% = 1.398%, VSS 0.276% + 1.048% = 1.324% (limit 3.0%): PASS
+    partition: koto_lane 0.756 utilization, channels 5.022 um: PASS
+    scan:      SCAN PASS: 40 chains of koto_crd, 1185 cycles
+    flat:      setup +9.3, hold +12.5 ps SS; shift hold +8.3 ps FF; skew 56.3 ps in the top at SS
+    window:    launch window: PASS (4 lanes at SS and FF within 35 ps across both levels)
+
+The launch window report, written by make launch-window in that run, is
+summarized below.
+
+.. launch window table, written by make launch-window-table
+
+The launch window of each lane in run top-signoff-5, make signoff on top-
+final-22 (commit 857a7e1) is listed below. Offsets count from the lane's
+fwd_clk edge at the top's pins, before uncertainty, and the margins to the
+35 ps window keep 8 ps of uncertainty on the early side and 1 ps on the late
+side. The first margins are flat across both levels, the others through the
+lanes' timing views as the top's sign-off times the stream.
+
+=====  ======  =======================  =======================  ==================  =====================================
+Lane   Corner  Earliest bit             Latest bit               Margin early, late  Through the views, margin early, late
+=====  ======  =======================  =======================  ==================  =====================================
+lane0  SS      -14.3 ps, out_data[117]  +21.4 ps, out_data[87]   +12.7, +12.6 ps     +1.2, +1.2 ps
+lane1  SS      -14.4 ps, out_data[117]  +21.3 ps, out_data[27]   +12.6, +12.7 ps     +0.9, +1.1 ps
+lane2  SS      -14.3 ps, out_data[121]  +21.7 ps, out_data[123]  +12.7, +12.3 ps     +1.1, +0.8 ps
+lane3  SS      -14.5 ps, out_data[117]  +21.4 ps, out_data[26]   +12.5, +12.6 ps     +1.0, +1.1 ps
+lane0  FF      -8.7 ps, out_data[78]    +12.8 ps, out_data[123]  +18.3, +21.2 ps     +11.1, +14.1 ps
+lane1  FF      -8.9 ps, out_data[47]    +12.7 ps, out_data[123]  +18.1, +21.3 ps     +10.7, +14.1 ps
+lane2  FF      -8.7 ps, out_data[67]    +13.0 ps, out_data[123]  +18.3, +21.0 ps     +11.0, +13.8 ps
+lane3  FF      -8.8 ps, out_data[46]    +12.7 ps, out_data[123]  +18.2, +21.3 ps     +10.8, +14.2 ps
+=====  ======  =======================  =======================  ==================  =====================================
+
+.. end of launch window table
+
