@@ -10,73 +10,111 @@ by credits. It is built in ASAP7 at 1.41 GHz as two levels: the lane
 partition `koto_lane`, hardened once and placed four times, and the top
 `koto_crd`.
 
-<img src="doc/koto_crd.png" alt="Routed top level" width="240">
+<img src="doc/koto_crd.png" alt="Routed top level" width="240"> <img src="doc/koto_lane.png" alt="Routed lane" width="120">
 
-The picture shows the routed top level of run top-final-15, made by `make
-picture`: the four lanes stacked along the east edge with the strip of
-port buffers beside them, the SRAM field of four columns of eight macros
-facing two pin channels, and the crossbar column between the field and
-the lanes.
+The pictures show the routed top level of run top-final-22 and the routed
+lane of run lane-final-7, made by `make picture`: the four lanes stacked
+along the east edge with the strip of port buffers beside them, the SRAM
+field of four columns of eight macros facing two pin channels, and the
+crossbar column between the field and the lanes.
 
-**Status: not signed off.** The lane partition `koto_lane` passes its
-whole sign-off run (SIGNOFF PASS, run lane-signoff-4 at commit a558445).
-Its layout has not changed since; the bench gained tests afterwards, and
-the lane's whole run was not made again with them. The top `koto_crd`
-reaches a routed layout and GDS, and its whole run (top-signoff-3, on the
-layout top-final-15 at commit 6e762a2) ends SIGNOFF OPEN: 26 checks pass,
-and placement, slack and the electrical rules fail on the items below,
-each listed with its figure and cause in `signoff/pending`.
-
-- The launch window through the lanes' timing views: -5.8 ps (setup side)
-  and -10.8 ps (hold side) at SS. A view gives no credit for the clock path
-  that the stream and fwd_clk share inside a lane. Flat timing across both
-  levels puts every lane's window within -31.1 to +26.0 ps at SS and -20.3
-  to +14.9 ps at FF.
-- Shift-mode hold at two lanes' scan inputs: -9.1 ps at FF. The router's
-  routed repair stops with an internal error when the shift mode is
-  loaded, so that mode is repaired at the clock tree only.
-- Slew: 14 pins over 320 ps at SS, the worst 526 ps on a net where one
-  small buffer drives ten loads over 173 um.
-- One AXI output, s_axi_rdata[12], without its port buffer.
-- 30 configuration cells outside their placement fence, which grew too
-  small once it held the cfg-to-core copies.
-
-Every register-to-register path of the top meets setup and hold at SS and
-FF, and DRC, LVS, static IR, power (84.7 mW on the workload), clocks,
-crossings, equivalence, the bench, coverage (99.7% of lines, 99.6% of
-branches) and mutants (29 of 30 caught, 20 of 20 in control) pass.
-
-The project's own checks, run by `make signoff`, pass for the scan shift
-simulation through all 40 chains, the summed static IR drop, the SLVT
-share and the partition figures. Flat timing across both levels, on
-top-final-15, puts every lane's launch window within ±35 ps at SS and FF
-at the top's pins and meets insertion and skew, but misses shift-mode hold
-by 7.3 ps at FF at the lanes' scan inputs. The RTL is frozen, and section
-7.1 of the specification gives the outline that follows from it.
+**Status: signed off, release 1.0.** One `make signoff` from a clean
+checkout at commit 857a7e1 gave SIGNOFF PASS at `koto_lane` (run
+lane-signoff-6, 27 checks passed) and at `koto_crd` (run top-signoff-5, 29
+checks passed), and every own check of the project passed: flat timing
+across both levels, the per-lane launch window, the scan shift simulation
+through all 40 chains, the summed IR drop, the SLVT share and the partition
+figures (8 of 8 steps, 97 minutes on eight threads). Every lane's stream lies
+within +/-35 ps of its fwd_clk at SS and FF at the top's pins, flat and
+through the lanes' timing views. Release 1.0 is commit 857a7e1; the commits
+after it add only documents, records, the layout pictures and the picture
+target. The release runs of the sign-off command (`--release`) at both
+levels are recorded in the runs document, section 2.19.
 
 ## Targets
 
 The targets of the specification are listed below against what has been
-measured. Skew is the spread of the late clock arrivals in a group at one
-corner, the clock tree's own skew, since the budgets carry the 5% derate
-apart from it.
+measured. The sign-off figures come from one `make signoff` from a clean
+checkout at commit 857a7e1, which rebuilt both levels (lane-final-7 and
+top-final-22, whose databases match the earlier runs of those names bit
+for bit) and ran the whole sign-off of the lane (lane-signoff-6) and of the
+top (top-signoff-5) and the project's own checks. Skew is the spread of the
+late clock arrivals in a group at one corner.
 
 | Target | Limit | koto_lane | koto_crd and across the levels | Run |
 |---|---|---|---|---|
-| Setup at SS | 0 ps or more | +13.7 ps | registers +5.4 ps flat; stream ports through the views -5.8 ps | lane-signoff-4, flat timing and top-signoff-3 on top-final-15 |
-| Hold at SS and FF | 0 ps or more | +9.0 ps functional, +4.9 ps shift at FF | registers +3.9 ps at SS flat; stream ports through the views -10.8 ps; shift -9.1 ps at FF (-7.3 ps flat) | lane-signoff-4, top-signoff-3, flat timing |
-| Uncertainty | setup 20 ps core_clk, 40 ps cfg_clk; hold 8 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | lane-signoff-4, top-signoff-3 |
-| core_clk skew in a partition | 60 ps | 13.3 ps | 60.0 ps at SS, 40.8 ps at FF | flat timing on top-final-15 |
-| core_clk skew across levels | 120 ps | | 72.0 ps at SS, 69.7 ps at FF | flat timing on top-final-15 |
-| Insertion delay | 640 ps to any flop or fwd_clk pin | flops 242 ps from the lane's pin | flops at most 454 ps, fwd_clk at most 563 ps at its port, lane pins 207 to 212 ps | flat timing on top-final-15 |
-| Lane launch window | +/-35 ps at SS and FF | -26.1 to +16.0 ps SS, -17.7 to +11.7 ps FF | flat: -31.1 to +26.0 ps SS, -20.3 to +14.9 ps FF; through the views it misses by 5.8 and 10.8 ps at SS | lane-final-5, flat timing and top-signoff-3 on top-final-15 |
-| SLVT share | 32% of cells | 3.6% | 28.5% in the top, 8.4% over the whole design | vt-share on lane-final-5 and top-final-15 |
+| Setup at SS | 0 ps or more | +14.7 ps | +1.9 ps in any mode, at the stream ports through the lanes' views; flat across both levels +9.3 ps | lane-signoff-6, top-signoff-5, flat-timing |
+| Hold at SS and FF | 0 ps or more | +14.5 ps SS, +7.8 ps FF functional; +5.8 ps shift at FF | +2.1 ps at SS (stream ports through the lanes' views); +5.0 ps at FF in both modes; flat +12.5 ps at SS, shift +8.3 ps at FF | lane-signoff-6, top-signoff-5, flat-timing |
+| Uncertainty | setup 20 ps core_clk, 40 ps cfg_clk; hold 8 ps | in the SDC, sdc check passes | in the SDC, sdc check passes | lane-signoff-6, top-signoff-5 |
+| core_clk skew in a partition | 60 ps | 12.8 ps | 56.3 ps at SS, 27.1 ps at FF | flat-timing |
+| core_clk skew across levels | 120 ps | | 56.3 ps at SS, 55.7 ps at FF | flat-timing |
+| Insertion delay | 640 ps to any flop or fwd_clk pin | flops 240 ps from the lane's pin | flops at most 457 ps, fwd_clk at most 530 ps at its port, lane pins 209 to 212 ps | flat-timing |
+| Lane launch window | +/-35 ps at SS and FF | -20.5 to +19.6 ps SS (lane alone) | at the top's pins, flat: -14.5 to +21.7 ps SS, -8.9 to +13.0 ps FF; through the lanes' views, as sign-off times them: +1.9 ps late side, +2.1 ps early side at SS | lane-final-7, launch-window, top-signoff-5 |
+| SLVT share | 32% of cells | 3.5% | 29.2% in the top, 8.5% over the whole design | vt-share |
 | Read latency without contention | 7 cycles | 6 cycles | | bench, +test=latency |
-| Sustained throughput, fill one beat in four | 90% of peak a lane | 98.7% (lowest lane) | | bench, +test=workload, in top-signoff-3 |
-| Static IR drop | 3% a rail (1.0% lane, 2.0% top) | 0.32% VDD, 0.36% VSS | 1.30% VDD, 1.11% VSS; summed 1.62% and 1.47% | lane-signoff-4, top-signoff-3, ir-sum |
-| Partition utilization | 72% at the start | 71.9% at the floorplan, 75.6% routed | | floorplan, partition-report |
+| Sustained throughput, fill one beat in four | 90% of peak a lane | 98.7% (lowest lane) | | bench, +test=workload |
+| Static IR drop | 3% a rail (1.0% lane, 2.0% top) | 0.28% | 1.13% VDD, 1.05% VSS; summed 1.40% VDD and 1.32% VSS | lane-signoff-6, top-signoff-5, ir-sum |
+| Partition utilization | 72% at the start | 71.9% at the floorplan, 76.0% routed | | floorplan, partition-report |
 | Channels between partitions | 10 um at most | 5.0 um | | partition-report |
-| Cells | about 66,000 a lane, 30,000 top (estimates) | 36,790 synthesized, 39,814 placed | 14,597 synthesized, 37,996 placed | lane-signoff-4, top-signoff-3 |
+| Outline | 8,177 um2 lane, 104,130 um2 top | 8,176.3 um2 | 104,128.8 um2 | lane-signoff-6, top-signoff-5 |
+| Cells | about 66,000 a lane, 30,000 top (estimates) | 36,790 synthesized, 39,784 placed | 14,687 synthesized, 38,104 placed | lane-signoff-6, top-signoff-5 |
+
+Each lane's launch window, flat across both levels and through the
+lanes' views, is written by `make launch-window` into
+build/launch_window. The table below is its summary for the final layouts.
+
+<!-- launch window table, written by make launch-window-table -->
+
+The launch window of each lane in run top-signoff-5, make signoff on top-
+final-22 (commit 857a7e1) is listed below. Offsets count from the lane's
+fwd_clk edge at the top's pins, before uncertainty, and the margins to the
+35 ps window keep 8 ps of uncertainty on the early side and 1 ps on the late
+side. The first margins are flat across both levels, the others through the
+lanes' timing views as the top's sign-off times the stream.
+
+| Lane | Corner | Earliest bit | Latest bit | Margin early, late | Through the views, margin early, late |
+|---|---|---|---|---|---|
+| lane0 | SS | -14.3 ps, out_data[117] | +21.4 ps, out_data[87] | +12.7, +12.6 ps | +1.2, +1.2 ps |
+| lane1 | SS | -14.4 ps, out_data[117] | +21.3 ps, out_data[27] | +12.6, +12.7 ps | +0.9, +1.1 ps |
+| lane2 | SS | -14.3 ps, out_data[121] | +21.7 ps, out_data[123] | +12.7, +12.3 ps | +1.1, +0.8 ps |
+| lane3 | SS | -14.5 ps, out_data[117] | +21.4 ps, out_data[26] | +12.5, +12.6 ps | +1.0, +1.1 ps |
+| lane0 | FF | -8.7 ps, out_data[78] | +12.8 ps, out_data[123] | +18.3, +21.2 ps | +11.1, +14.1 ps |
+| lane1 | FF | -8.9 ps, out_data[47] | +12.7 ps, out_data[123] | +18.1, +21.3 ps | +10.7, +14.1 ps |
+| lane2 | FF | -8.7 ps, out_data[67] | +13.0 ps, out_data[123] | +18.3, +21.0 ps | +11.0, +13.8 ps |
+| lane3 | FF | -8.8 ps, out_data[46] | +12.7 ps, out_data[123] | +18.2, +21.3 ps | +10.8, +14.2 ps |
+
+<!-- end of launch window table -->
+
+Power on the sustained workload is 10.5 mW a lane and 84.3 mW for
+the top with its lanes, 61.6 mW of it in the SRAMs, an estimate since the SRAM model is typical only. Coverage is 99.5% of lines and 99.4% of branches at the lane and 99.7% and 99.6% at the top, and the
+mutant checks catch 29 of 30 at each level, and 18 of 20 (lane) and 20 of 20 (top) in control logic.
+
+## Open items and weaknesses
+
+Nothing fails in either level's sign-off. The items below are open or
+weak, each recorded in the runs document.
+
+- The window through the lanes' views is met with 1.9 ps to spare at SS in
+  sign-off (0.8 ps in the flow's own extraction). Flat timing across both
+  levels leaves at least 12.3 ps a side.
+- Mutants 8 and 90 (lane) and 26 (top) survive, each argued in its patch
+  in `tb/mutants/`, and their proofs (`make mutant-proofs`) end undecided,
+  which the target counts as a failure. Mutant 95 (lane) differs at the
+  lane's own ports; through the top at eight decoders the bench cannot see
+  it, which nothing proves. The mutant checks pass their bars all the same.
+- The latency run's older peak check fails on a four-decoder build; the
+  four-decoder bench does not run the latency test.
+- The scan shift simulation has no delays, so it checks the chains'
+  order and polarity, not their timing, which sign-off checks.
+- The flow's own timing check still reports unconstrained endpoints at
+  both levels (the lanes' pins timed through their views, fwd_clk, and the
+  first stages of reset synchronizers under set_max_delay alone), listed in
+  `signoff/pending`; the sign-off's constrained check passes them.
+- The top's timing view holds the functional mode only, and the SPEF of
+  every corner comes from the platform's one set of extraction rules.
+- The locked cell limits (132,000 and 60,000) are twice the requirements'
+  estimates, and ret_clk, fwd_clk and scan_clk carry 1 ps of setup
+  uncertainty where the limits give 0, which sign-off refuses.
 
 ## Building and testing
 
@@ -84,25 +122,32 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage
-checks at both levels, the layout flow of both levels through detailed
-routing, the early sign-off checks on each placed layout, the equivalence
-proof of each level's routed netlist against the RTL, and the checks of the
-floorplan and of the flow's results against `signoff/pending`. It ends with
-a line that counts the steps that passed and failed.
+It runs, side by side on the machine's cores, lint, the sign-off
+command's lock, design, bench, mutant and coverage checks at both levels,
+the layout flow of both levels through detailed routing, the early
+sign-off checks on each placed layout, the equivalence proof of each
+level's routed netlist against the RTL, and the checks of the floorplan and
+of the flow's results against `signoff/pending`. It ends with a line that
+counts the steps that passed and failed. `.ci/run` in a fresh clone with an
+empty HOME passed all 9 steps in 1,103 s at commit f2caf93.
 
-`make signoff` rebuilds every level, runs the whole sign-off of both and
-then the project's own checks: `flat-timing` (flat timing across the
-levels, with the launch window, insertion and skew), `scan-shift`,
-`ir-sum`, `vt-share` and `partition-report`. A level's step passes only on
-SIGNOFF PASS. It takes about three hours on eight threads, most of it in
-the top's mutant and DRC checks. Each own check has a negative target that
-feeds it a bad input (`flat-timing-negative`, `scan-shift-negative`,
-`targets-negative`).
-Other targets: `make bench` (every bench run in Verilator), `make model`
-(reference model self-test and test cases), `make lane-place`,
-`make lane-final`, `make top-place`, `make top-final`, `make equiv`,
-`make picture`.
+`make signoff` rebuilds every level, runs the whole sign-off of both (a
+level passes only on SIGNOFF PASS) and then the project's own checks:
+`flat-timing` (flat timing across the levels with insertion and skew),
+`launch-window` (each lane's window at SS and FF), `scan-shift` (the scan
+shift simulation through all 40 chains), `ir-sum`, `vt-share` and
+`partition-report`. `make signoff SIGNOFF_FLAGS=--record` also writes the
+figures into `runs/signoff.csv`. It took 97 minutes on eight threads
+from a clean checkout. Each own check has a negative target that feeds it a
+bad input (`flat-timing-negative`, `launch-window-negative`,
+`scan-shift-negative`, `targets-negative`).
+
+`make handoff` writes the hand-off views of both levels into
+build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC
+of both modes and a manifest), and `make view-check` compares the top's
+timing view with its own layout. Other targets: `make bench`, `make model`,
+`make lint`, `make lane-final`, `make top-final`, `make equiv`,
+`make mutant-proofs`, `make picture`.
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD
 flow scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, Python 3,
@@ -111,12 +156,11 @@ and the synthesis, layout, simulation and equivalence tools named in
 
 ## RTL freeze
 
-The RTL is frozen at commit 6e762a2. The last RTL change before it,
-commit cf9331b, gave the arbiter its own copy of the fill's pair writes.
-The outline that the frozen RTL gives at 72% partition utilization, a lane
-of 90.40 x 90.45 um and a die of 273.13 x 381.24 um, is derived in section
-7.1 of the specification. Any later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit 6e762a2. The outline that the frozen RTL gives
+at 72% partition utilization, a lane of 90.40 x 90.45 um and a die of
+273.13 x 381.24 um, is derived in section 7.1 of the specification and
+stands in the limits as a goal on the die area. Any later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Contents
 
@@ -125,13 +169,14 @@ report, a review or a failing test.
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/` the lane partition, `top/` the top level |
 | `sim/` | simulation model of the SRAM macro |
 | `model/` | Python reference model and the test-case generator |
-| `tb/` | top-level testbench, unit benches in `tb/unit/`, scan shift bench in `tb/scan/` |
+| `tb/` | top-level testbench, unit benches in `tb/unit/`, scan shift bench in `tb/scan/`, mutant patches in `tb/mutants/` |
 | `tests/cases/` | generated stimulus and expected streams |
-| `constraints/` | SDC by level and mode, and the lane exceptions for flat timing |
-| `flow/` | floorplan, power grid, scan, clock-tree, layout and flat-timing scripts by level |
-| `tools/` | tool command lines, synthesis and routed-repair scripts, tool notes |
+| `constraints/` | SDC by level and mode |
+| `lint/` | lint waivers, each with its reason |
+| `flow/` | floorplan, power grid, scan, clock-tree, layout, flat-timing and hand-off scripts by level |
+| `tools/` | tool command lines, synthesis, routed-repair and shift-hold scripts, tool notes |
 | `signoff/` | sign-off configurations, limits and the pending list |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | datasheet, interface, integration notes, design review |
 | `runs/` | table and records of the runs, sign-off figures |
-| `scripts/` | floorplan, flow-result, scan-chain, flat-timing, IR, SLVT and partition checks |
+| `scripts/` | floorplan, flow-result, scan-chain, flat-timing, launch-window, IR, SLVT, partition and cell-count checks |
