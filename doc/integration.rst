@@ -330,7 +330,8 @@ synchronizers) that the sign-off's constrained check passes.
 
 The top's Liberty view was timed in place of the top and compared with
 the top's own layout at SS, TT and FF, by ``make view-check`` on the views
-that ``make handoff`` wrote from run top-final-15 on lane-final-5. The
+that ``make handoff`` wrote from the final layouts, top-final-22 on
+lane-final-7 (the databases of top-signoff-5). The
 layout side is the top's final netlist with its extracted parasitics and
 the lanes' timing views, as the top's sign-off times it. The view side is
 a wrapper netlist that holds one instance of ``koto_crd`` with the same
@@ -352,18 +353,18 @@ hold.
 =======  ===========  ==============  ==============  ================  ================
 Corner   Data timed   Data setup      Data hold       Stream setup      Stream hold
 =======  ===========  ==============  ==============  ================  ================
-SS       366 / 403    -0.91 to +0.13  -0.45 to +1.50  -39.09 to -36.30  -39.13 to -36.20
-TT       366 / 403    -0.75 to +0.12  -0.26 to +1.37  -29.18 to -27.53  -29.25 to -27.52
-FF       366 / 403    -0.59 to +0.14  -0.23 to +1.19  -24.31 to -23.25  -24.37 to -23.29
+SS       366 / 403    -0.92 to +0.13  -0.39 to +0.95  -41.97 to -39.87  -41.86 to -39.81
+TT       366 / 403    -0.88 to +0.18  -0.29 to +0.98  -31.89 to -29.92  -31.81 to -29.89
+FF       366 / 403    -0.63 to +0.19  -0.29 to +0.71  -26.98 to -24.97  -26.82 to -24.94
 =======  ===========  ==============  ==============  ================  ================
 
 The view times every data port within 2 ps of the layout at every corner,
-which is the check's limit. The largest difference is 1.50 ps, at the hold
-of scan_in[15] at SS. The 524 stream outputs time 23 to 39 ps worse
+which is the check's limit. The largest difference is 0.98 ps, at the hold
+of scan_in[5] at TT. The 524 stream outputs time 25 to 42 ps worse
 through the view, because a timing view gives no credit for the clock path
 that the stream and laneN_fwd_clk share inside the top. That credit is
-35.5 to 38.3 ps at SS in the top timed with the lanes' views, about the
-size of the loss. The view is therefore safe but pessimistic on the
+36.1 to 38.3 ps at SS in the top timed with the lanes' views (top-final-22),
+most of the loss. The view is therefore safe but pessimistic on the
 forwarded-clock interface, and the launch window report gives the figures
 to use there.
 
