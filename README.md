@@ -36,8 +36,8 @@ levels are recorded in the runs document, section 2.19.
 The targets of the specification are listed below against what has been
 measured. The sign-off figures come from one `make signoff` from a clean
 checkout at commit 857a7e1, which rebuilt both levels (lane-final-7 and
-top-final-22, whose databases match the earlier runs of those names bit
-for bit) and ran the whole sign-off of the lane (lane-signoff-6) and of the
+top-final-22, whose final DEFs match the earlier runs of those names byte
+for byte) and ran the whole sign-off of the lane (lane-signoff-6) and of the
 top (top-signoff-5) and the project's own checks. Skew is the spread of the
 late clock arrivals in a group at one corner.
 
