@@ -51,6 +51,8 @@ top-final-22           koto_crd     routed      +0.8      0            +0.9   no
 top-signoff-4          koto_crd     sign-off    +1.9      --           +2.1   not read        0    5,512      partial run: slack, electrical, placement, clocks
 lane-signoff-6         koto_lane    sign-off    +14.7     --           +5.8   0               0    5,888      SIGNOFF PASS, make signoff at 857a7e1
 top-signoff-5          koto_crd     sign-off    +1.9      --           +2.1   not read        0    5,512      SIGNOFF PASS, make signoff at 857a7e1
+lane-release-1         koto_lane    sign-off    +14.7     --           +5.8   0               0    5,888      SIGNOFF PASS with --release
+top-release-1          koto_crd     sign-off    +1.9      --           +2.1   not read        0    5,512      SIGNOFF PASS with --release
 =====================  ===========  ==========  ========  ===========  =====  ==============  ===  =========  ====================================
 
 The top's area column counts standard cells only, except in top-place-1,
@@ -739,6 +741,17 @@ the figures below.
     scan:      SCAN PASS: 40 chains of koto_crd, 1185 cycles
     flat:      setup +9.3, hold +12.5 ps SS; shift hold +8.3 ps FF; skew 56.3 ps in the top at SS
     window:    launch window: PASS (4 lanes at SS and FF within 35 ps across both levels)
+
+The release runs followed on the same databases in the same clone
+(``signoff run --release``, the lane on six threads and the top on eight,
+side by side, 40 and 65 minutes). With the release bars, where an open item
+fails, and the record check comparing each figure with runs/signoff.csv,
+both passed.
+
+::
+
+    SIGNOFF PASS koto_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS koto_crd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The launch window report, written by make launch-window in that run, is
 summarized below.

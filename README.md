@@ -28,8 +28,10 @@ figures (8 of 8 steps, 97 minutes on eight threads). Every lane's stream lies
 within +/-35 ps of its fwd_clk at SS and FF at the top's pins, flat and
 through the lanes' timing views. Release 1.0 is commit 857a7e1; the commits
 after it add only documents, records, the layout pictures and the picture
-target. The release runs of the sign-off command (`--release`) at both
-levels are recorded in the runs document, section 2.19.
+target. The sign-off command's release runs (`--release`) on the same
+layouts then gave SIGNOFF PASS at both levels (lane-release-1, 28 checks,
+and top-release-1, 30 checks, the record check among them), as recorded in
+the runs document, section 2.19.
 
 ## Targets
 
