@@ -30,7 +30,7 @@ four_state_sim = $(POPPY) sim -f $(1) --top $(2) --threads 1 $(3)
 # words for tools/synth.tcl, SYNTH_WORDS_<level>.
 $(BUILD)/%/synth.done: $(BUILD)/%/synth.sha
 	@mkdir -p $(BUILD)/$*/synth
-	$(GATESYN) tools/synth.tcl -top $* -out $(BUILD)/$*/synth -sdc $(SYNTH_SDC_$*) \
+	$(GATESYN) tools/synth.tcl -top $(or $(SYNTH_TOP_$*),$*) -out $(BUILD)/$*/synth -sdc $(SYNTH_SDC_$*) \
 	  -files "$(SYNTH_FILES_$*)" -threads $(NUM_CORES) $(SYNTH_WORDS_$*) \
 	  > $(BUILD)/$*/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(BUILD)/$*/synth/synth.log
