@@ -26,18 +26,19 @@ The block is built in ASAP7 at 1.41 GHz as two levels. The lane partition
 Everything that differs between lanes arrives on ports. The levels are
 listed below. The estimates come from the plan. The measured counts are
 those of synthesis at the SS corner with NUM_DECODERS = 8, as the sign-off
-command counts them (runs lane-signoff-2 and top-signoff-1); the lane at
-four decoders synthesized to 20,731 cells. Both levels come out well under
-the estimates. NUM_DECODERS = 8, the largest accepted value, is the nearest
-to the lane's estimate, and nothing is added to reach it. The top's
-estimate counted logic that the built top leaves out, such as a copy of
-the write data in every bank command register.
+command counts them in its runs on the final layouts (lane-signoff-6 and
+top-signoff-5), and the top's count leaves out the lanes and the SRAMs. The
+lane at four decoders synthesized to 20,731 cells. Both levels come out
+well under the estimates. NUM_DECODERS = 8, the largest accepted value, is
+the nearest to the lane's estimate, and nothing is added to reach it. The
+top's estimate counted logic that the built top leaves out, such as a copy
+of the write data in every bank command register.
 
 ==========  =========  ================  ===============  =========================  ========
 Level       Instances  Cells, estimate   Cells, measured  Macros                     Layers
 ==========  =========  ================  ===============  =========================  ========
-koto_crd    1          30,000            13,801           32 fakeram_256x64          M1 to M7
-koto_lane   4          66,000 each       36,795 each      none                       M1 to M6
+koto_crd    1          30,000            14,651           32 fakeram_256x64          M1 to M7
+koto_lane   4          66,000 each       36,790 each      none                       M1 to M6
 ==========  =========  ================  ===============  =========================  ========
 
 The ports, registers and ordering rules of ``koto_crd`` are given in the

@@ -40,19 +40,19 @@ top-final-6            koto_crd     routed      -35.6     -13,870.7    -23.8  no
 top-final-10           koto_crd     routed      -8.5      -2,127.3     -11.5  not read        0    not read   one-arc mux, clock cells kept
 top-final-11           koto_crd     routed      -8.6      -2,111.4     -11.5  not read        0    4,687      lane branches within 250 ps
 top-signoff-2          koto_crd     sign-off    -9.4      --           -35.4  not read        0    4,687      whole run on top-final-11, FAIL
-top-final-15           koto_crd     routed      -6.6      -2,058.8     -11.8  not read        0    5,474      fences mended; registers all meet
-top-signoff-3          koto_crd     sign-off    -5.8      --           -10.8  not read        0    5,474      SIGNOFF OPEN, every miss pending
+top-final-15           koto_crd     routed      -6.6      -2,058.8     -11.8  46              0    5,474      fences mended; registers all meet
+top-signoff-3          koto_crd     sign-off    -5.8      --           -10.8  46              0    5,474      SIGNOFF OPEN, every miss pending
 lane-final-6           koto_lane    routed      +8.5      0            +15.1  0               0    5,887      launch tree shortened, window -19.9/+20.5 SS
 lane-signoff-5         koto_lane    sign-off    +14.4     --           -7.9   0               0    5,887      partial run, FAIL: slew, shift output hold
 lane-final-7           koto_lane    routed      +9.3      0            +14.5  0               0    5,888      shift delays, case-analysis nets repaired
 top-final-19           koto_crd     routed      -122.7    -61,492.3    +31.3  not read        0    not read   after the tree: delay step at the port
 top-final-20           koto_crd     routed      -62.3     -62.3        +0.9   not read        0    not read   shift step on the cfg chain's scan input
-top-final-22           koto_crd     routed      +0.8      0            +0.9   not read        0    5,512      window through the views met, shift +9.5
-top-signoff-4          koto_crd     sign-off    +1.9      --           +2.1   not read        0    5,512      partial run: slack, electrical, placement, clocks
+top-final-22           koto_crd     routed      +0.8      0            +0.9   45              0    5,512      window through the views met, shift +9.5
+top-signoff-4          koto_crd     sign-off    +1.9      --           +2.1   45              0    5,512      partial run: slack, electrical, placement, clocks
 lane-signoff-6         koto_lane    sign-off    +14.7     --           +5.8   0               0    5,888      SIGNOFF PASS, make signoff at 857a7e1
-top-signoff-5          koto_crd     sign-off    +1.9      --           +2.1   not read        0    5,512      SIGNOFF PASS, make signoff at 857a7e1
+top-signoff-5          koto_crd     sign-off    +1.9      --           +2.1   45              0    5,512      SIGNOFF PASS, make signoff at 857a7e1
 lane-release-1         koto_lane    sign-off    +14.7     --           +5.8   0               0    5,888      SIGNOFF PASS with --release
-top-release-1          koto_crd     sign-off    +1.9      --           +2.1   not read        0    5,512      SIGNOFF PASS with --release
+top-release-1          koto_crd     sign-off    +1.9      --           +2.1   45              0    5,512      SIGNOFF PASS with --release
 =====================  ===========  ==========  ========  ===========  =====  ==============  ===  =========  ====================================
 
 The top's area column counts standard cells only, except in top-place-1,
@@ -62,6 +62,13 @@ and top-signoff-1 below). From top-final-3 on, a routed row gives the
 flow's own extraction at SS, where the top's worst setup and hold from
 top-final-10 on are the stream outputs timed through the lanes' views;
 the sign-off rows give the sign-off command's worst figures in any mode.
+
+For top-final-15, lane-final-7, top-final-22 and the sign-off runs on
+their layouts, the overflow column gives the total of the global route's
+final congestion report in tracks over the adjusted capacity, as
+tools/route_overflow.py reads it from the level's route logs (the
+incremental reroutes of later steps, which the script also lists, are not
+counted).
 
 2 Records
 =========

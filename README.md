@@ -59,7 +59,7 @@ late clock arrivals in a group at one corner.
 | Partition utilization | 72% at the start | 71.9% at the floorplan, 76.0% routed | | floorplan, partition-report |
 | Channels between partitions | 10 um at most | 5.0 um | | partition-report |
 | Outline | 8,177 um2 lane, 104,130 um2 top | 8,176.3 um2 | 104,128.8 um2 | lane-signoff-6, top-signoff-5 |
-| Cells | about 66,000 a lane, 30,000 top (estimates) | 36,790 synthesized, 39,784 placed | 14,687 synthesized, 38,104 placed | lane-signoff-6, top-signoff-5 |
+| Cells | about 66,000 a lane, 30,000 top (estimates) | 36,790 synthesized, 39,784 placed | 14,651 synthesized, 38,104 placed | lane-signoff-6, top-signoff-5 |
 
 Each lane's launch window, flat across both levels and through the
 lanes' views, is written by `make launch-window` into
