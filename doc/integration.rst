@@ -292,17 +292,34 @@ build/handoff from the final layouts, and ``make launch-window`` writes
 the launch window report into build/launch_window. The SoC needs only those of
 ``koto_crd``. The lane's views serve flat timing across the hierarchy.
 
-=====================  =======================================  ====================================
-View                   File                                     Use
-=====================  =======================================  ====================================
-layout                 koto_crd.gds                             tape-out merge
-abstract               koto_crd.lef                             SoC floorplan and routing
-timing                 koto_crd_slow.lib, _typical, _fast       SoC timing with Koto-CRD as a macro
-netlist                koto_crd.v                               SoC netlist and equivalence
-parasitics             koto_crd_slow.spef, _typical, _fast      flat timing across the hierarchy
-constraints            koto_crd.func.sdc, koto_crd.shift.sdc    both modes
-launch window          launch_window.txt, launch_window.json    each lane at SS and FF against 35 ps
-=====================  =======================================  ====================================
+=====================  =========================================  ====================================
+View                   File                                       Use
+=====================  =========================================  ====================================
+layout                 koto_crd.gds                               tape-out merge
+abstract               koto_crd.lef                               SoC floorplan and routing
+timing, functional     koto_crd_slow.lib, _typical, _fast         SoC timing with Koto-CRD as a macro
+timing, shift          koto_crd_shift_slow.lib, _typical, _fast   SoC timing of the scan shift
+netlist                koto_crd.v                                 SoC netlist and equivalence
+parasitics             koto_crd_slow.spef, _typical, _fast        flat timing across the hierarchy
+constraints            koto_crd.func.sdc, koto_crd.shift.sdc      both modes
+launch window          launch_window.txt, launch_window.json      each lane at SS and FF against 35 ps
+=====================  =========================================  ====================================
+
+Each timing view is written from its mode's SDC less the driving cells,
+one corner at a time. In the shift views scan_clk is the only clock.
+scan_in and the functional inputs have setup and hold checks on it, and
+the resets a setup check only. scan_out and the functional outputs have
+clock-to-output arcs from it, and laneN_fwd_clk follows it through a
+combinational arc. scan_en, scan_mode and the functional clocks are held
+constant in this mode, so they have no arcs, and neither have the
+credits, which the mode leaves untimed.
+
+Release 1.1 changes only the top, by an ECO on its routed database.
+``make handoff`` writes the same set of files for it into
+build/handoff-1.1, with a manifest of its own. The top's files come from
+the ECO's final database, and the lane's are copies of release 1.0's,
+which the manifest confirms against build/handoff. ``make view-check-1.1``
+compares the 1.1 top's views with its layout as section 12 describes.
 
 The views carry the caveats listed below.
 

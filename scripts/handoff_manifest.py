@@ -28,12 +28,18 @@ def main():
     parser.add_argument("--run", required=True, help="name of the layout run")
     parser.add_argument("--commit", required=True, help="commit of the layout run")
     parser.add_argument("--handoff-commit", required=True, help="commit that wrote the views")
+    parser.add_argument("--release", help="release that the folder holds, named in the heading")
+    parser.add_argument("--reused-from", type=Path, help="hand-off folder of the release whose files are reused")
+    parser.add_argument("--reused", action="append", default=[], metavar="NAME",
+                        help="file copied unchanged from the --reused-from folder")
     parser.add_argument("files", nargs="+", help="file names expected in the folder")
     arguments = parser.parse_args()
+    if arguments.reused and not arguments.reused_from:
+        parser.error("--reused needs --reused-from")
 
     rows = []
     problems = []
-    for name in arguments.files:
+    for name in arguments.reused + arguments.files:
         path = arguments.folder / name
         if not path.is_file():
             problems.append(f"{path} is missing")
@@ -42,20 +48,32 @@ def main():
         if size == 0:
             problems.append(f"{path} is empty")
             continue
-        if name.endswith(LAYOUT_SUFFIXES):
+        digest = sha256(path)
+        if name in arguments.reused:
+            source = arguments.reused_from / name
+            if not source.is_file():
+                problems.append(f"{source} is missing")
+                continue
+            if sha256(source) != digest:
+                problems.append(f"{path} differs from {source}")
+                continue
+            made_by = f"same as {source.parent.name}/{name}"
+        elif name.endswith(LAYOUT_SUFFIXES):
             made_by = f"layout {arguments.run} at {arguments.commit}"
         else:
             made_by = f"handoff at {arguments.handoff_commit} from {arguments.run}"
-        rows.append((name, size, sha256(path), made_by))
+        rows.append((name, size, digest, made_by))
 
     for problem in problems:
         print(problem)
     if problems:
-        print(f"handoff manifest: FAIL ({len(problems)} of {len(arguments.files)} files missing or empty)")
+        count = len(arguments.reused) + len(arguments.files)
+        print(f"handoff manifest: FAIL ({len(problems)} of {count} files missing, empty or changed)")
         return 2
 
     width = max(len(row[0]) for row in rows)
-    lines = [f"# koto_crd hand-off, layout {arguments.run} at commit {arguments.commit}, "
+    title = f"koto_crd {arguments.release} hand-off" if arguments.release else "koto_crd hand-off"
+    lines = [f"# {title}, layout {arguments.run} at commit {arguments.commit}, "
              f"views written at commit {arguments.handoff_commit}",
              f"{'file':<{width}}  {'bytes':>11}  {'sha256':<64}  made by"]
     lines += [f"{name:<{width}}  {size:>11}  {digest}  {made_by}" for name, size, digest, made_by in rows]

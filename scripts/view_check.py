@@ -13,12 +13,15 @@ from pathlib import Path
 # Limits
 # ------------------------------------------------------------
 # A port's slack through the view must lie within PORT_PS of the layout's.
-# The stream and fwd_clk ports lose the common-path credit of the tree
-# inside the top, so their view may only be the more pessimistic.
+# In the functional mode the stream and fwd_clk ports lose the common-path
+# credit of the tree inside the top, so their view may only be the more
+# pessimistic. In the shift mode they are timed against scan_clk at its
+# port, with no clock path shared, and count as data ports.
 PORT_PS    = 2.0
 CLOCKS     = re.compile(r"^(core_clk|cfg_clk|scan_clk|lane\d_ret_clk)$")
 STREAM     = re.compile(r"^lane\d_(out_data\[\d+\]|out_valid|out_frame\[\d+\]|fwd_clk)$")
 SIDES      = ("setup", "hold")
+GROUPS     = {"func": ("data", "stream"), "shift": ("data",)}
 
 
 class Unreadable(Exception):
@@ -55,16 +58,16 @@ def read_ports(path):
 # ------------------------------------------------------------
 # One corner
 # ------------------------------------------------------------
-def compare(layout, view):
+def compare(layout, view, mode):
     problems = []
     for name in sorted(set(layout) ^ set(view)):
         problems.append(f"{name} is a port of one design only")
-    ports = {"data": {side: [] for side in SIDES}, "stream": {side: [] for side in SIDES}}
+    ports = {group: {side: [] for side in SIDES} for group in GROUPS[mode]}
     untimed = 0
     for name in sorted(set(layout) & set(view)):
         if CLOCKS.match(name):
             continue
-        group = "stream" if STREAM.match(name) else "data"
+        group = "stream" if "stream" in ports and STREAM.match(name) else "data"
         for side in SIDES:
             ours, theirs = layout[name][1][side], view[name][1][side]
             if ours is None and theirs is None:
@@ -81,6 +84,7 @@ def main():
     parser = argparse.ArgumentParser(description="Port slack of the top's view against its layout")
     parser.add_argument("--folder", type=Path, required=True, help="folder with ports_KIND_CORNER.txt")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
+    parser.add_argument("--mode", choices=sorted(GROUPS), default="func", help="mode of the constraints read")
     parser.add_argument("--view-corner", help="read the view of this corner for every corner (a negative case)")
     parser.add_argument("--out", type=Path, help="verdict file, view_check.txt in the folder by default")
     arguments = parser.parse_args()
@@ -95,9 +99,9 @@ def main():
         except Unreadable as error:
             unreadable.append(str(error))
             continue
-        ports, untimed, found = compare(layout, view)
+        ports, untimed, found = compare(layout, view, arguments.mode)
         problems += [f"{corner}: {problem}" for problem in found]
-        for group in ("data", "stream"):
+        for group in GROUPS[arguments.mode]:
             for side in SIDES:
                 deltas = ports[group][side]
                 if not deltas:
@@ -114,14 +118,15 @@ def main():
 
     lines += [f"can't read {problem}" for problem in unreadable]
     lines += [f"MISS {problem}" for problem in problems]
+    verdict = f"view check, {arguments.mode} mode"
     if unreadable:
-        lines.append(f"view check: FAIL ({len(unreadable)} files unreadable)")
+        lines.append(f"{verdict}: FAIL ({len(unreadable)} files unreadable)")
         status = 2
     elif problems:
-        lines.append(f"view check: FAIL ({len(problems)} problems)")
+        lines.append(f"{verdict}: FAIL ({len(problems)} problems)")
         status = 1
     else:
-        lines.append(f"view check: PASS (data ports within {PORT_PS:g} ps of the layout at every corner)")
+        lines.append(f"{verdict}: PASS (data ports within {PORT_PS:g} ps of the layout at every corner)")
         status = 0
     (arguments.out or arguments.folder / "view_check.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

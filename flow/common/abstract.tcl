@@ -37,8 +37,12 @@ if {[info exists ::env(KOTO_SPEF)]} {
 # ------------------------------------------------------------
 # Views
 # ------------------------------------------------------------
+# The functional view keeps the plain name, and a view of another mode
+# stands beside it with the mode in its name.
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
-if {$corner eq "slow"} {
+set mode   [expr {[info exists ::env(KOTO_MODE)] ? $::env(KOTO_MODE) : "func"}]
+set name   [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+write_timing_model -library_name $name $out/$name.lib
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
