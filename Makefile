@@ -28,6 +28,7 @@ include tools/tools.mk
 -include flow/targets.mk
 -include flow/handoff.mk
 -include flow/ci.mk
+-include flow/eco.mk
 
 # ------------------------------------------------------------
 # Lint

@@ -206,10 +206,10 @@ together, WAIT_RET reads 0 (section 5.3).
 ======  ================  ======  ===========  ==================================================
 Offset  Name              Access  Reset        Fields
 ======  ================  ======  ===========  ==================================================
-0x00    ID                RO      0x4B43_01nn  [31:16] 0x4B43, [15:8] version 1, [3:0] decoders a lane
+0x00    ID                RO      0x4B43_02nn  [31:16] 0x4B43, [15:8] version 2, [3:0] decoders a lane
 0x04    GEOMETRY          RW      0x0000_0002  [3:0] RANGE_LOG2
 0x08    CONTROL           RW      0x0000_0000  [3:0] ENABLE, a bit a lane
-0x0C    STATUS            RO      0x0000_0F00  [3:0] BUSY, [7:4] DONE, [11:8] WAIT_RET, a bit a lane
+0x0C    STATUS            RO      0x0000_0F00  [3:0] BUSY, [7:4] DONE, [11:8] WAIT_RET, [15:12] ERROR, a bit a lane
 0x10    LANE0_RANGE       RW      0x0001_0000  [8:0] FIRST_BLOCK, [25:16] BLOCK_COUNT
 0x14    LANE0_CREDITS     RW      0x0000_0008  [3:0] INIT_CREDITS
 0x18    LANE0_ERRORS      RO      0x0000_0000  [15:0] MALFORMED
@@ -234,6 +234,9 @@ The fields are defined below.
   after a credit-link reset. A value of 0 acts as 1.
 - MALFORMED counts malformed blocks decoded by the lane, saturating at
   65,535. It is cleared when the lane starts.
+- ERROR of lane N is 1 while MALFORMED of lane N is not 0, so that one
+  read of STATUS tells whether any lane has decoded a malformed block
+  (section 3.1).
 - BURSTS counts the bursts sent by the lane, modulo 65,536. LATENCY_MAX
   is the largest number of core_clk cycles from a read request leaving
   the lane's request register to its data reaching the lane's input
@@ -244,6 +247,37 @@ GEOMETRY and LANEn_RANGE are sampled when a lane starts, so a write while
 the lane runs takes effect at its next start. LANEn_CREDITS is sampled
 when the credit count loads (section 5.3). A register write reaches the
 lanes three to five core_clk cycles after the edge that raises s_axi_bvalid.
+
+3.1 ERROR and the resets
+------------------------
+
+ERROR of lane N is taken from the same sample of MALFORMED as a read of
+LANEn_ERRORS, at the cfg_clk edge that accepts the read address. It
+therefore follows a change of MALFORMED by no cfg_clk cycle: a read
+accepted at the first cfg_clk edge after MALFORMED changes returns the new
+value in both registers, and a read accepted at an edge at which MALFORMED
+changes returns the old value in both. ERROR holds no state of its own.
+
+The effect of each reset alone on ERROR is listed below. A read in the
+first cycle after a reset ends is a read whose address is accepted at the
+first cfg_clk edge at which s_axi_arready is 1 again, or, for a reset that
+leaves the slave running, at the first edge after the reset is released.
+
+=================  ===============================================  ==========================================
+Reset              Effect on ERROR                                  Read in the first cycle after it ends
+=================  ===============================================  ==========================================
+core_rst_n         Falls to 0 with MALFORMED, by the seventh        0 in every bit, until a lane that has
+                   rising edge of core_clk after core_rst_n falls   started again decodes a malformed block
+cfg_rst_n          None. ENABLE is cleared and every lane stops,    1 for each lane whose MALFORMED is not 0
+                   and a stop does not clear MALFORMED
+laneN_ret_rst_n    None                                             1 for each lane whose MALFORMED is not 0
+=================  ===============================================  ==========================================
+
+After power-up, with every reset asserted together, ERROR reads 0.
+
+ERROR and the version 2 in ID are new in release 1.1. Release 1.0 reads
+0 in STATUS bits [15:12] and 1 in the version field of ID, so that its ID
+reads 0x4B43_01nn.
 
 4 Stream order
 ==============

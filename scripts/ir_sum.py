@@ -112,7 +112,10 @@ def main():
     parser = argparse.ArgumentParser(description="Adds the lane's and the top's static IR drop per rail.")
     parser.add_argument("--lane", required=True, help="output folder of the lane's sign-off run")
     parser.add_argument("--top", required=True, help="output folder of the top's sign-off run")
+    parser.add_argument("--top-name", default=SHARES["top"][0],
+                        help="name of the top's sign-off configuration, koto_crd_eco for release 1.1")
     args = parser.parse_args()
+    SHARES["top"] = (args.top_name, SHARES["top"][1])
 
     misses = []
     try:

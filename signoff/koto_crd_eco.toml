@@ -1,0 +1,147 @@
+# ============================================================
+# koto_crd_eco.toml
+# Sign-off configuration of the release 1.1 top, an ECO
+# ============================================================
+include = "signoff/koto_crd.limits.toml"
+name    = "koto_crd_eco"
+design  = "designs/koto_crd_eco.json"
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/koto_crd_eco/synth/koto_crd.v"
+def   = "build/koto_crd_eco/final/koto_crd.def"
+gds   = "build/koto_crd_eco/final/koto_crd.gds"
+
+# ------------------------------------------------------------
+# Start of the ECO
+# ------------------------------------------------------------
+# Release 1.0's routed top. The ECO replaces the cones of six read data
+# registers in u_config, so the netlist and logic are not kept. The cells
+# of the old cones that nothing reads any more are taken out.
+[frozen]
+start  = "build/koto_crd/final/koto_crd.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_config/_1692_", "u_config/_1697_", "u_config/_1702_", "u_config/_1707_",
+          "hold53987", "u_config/_1677_", "u_config/_1689_", "u_config/_1691_",
+          "u_config/_1694_", "u_config/_1696_", "u_config/_1699_", "u_config/_1701_",
+          "u_config/_1704_", "u_config/_1706_", "u_config/hold53995", "u_config/_1672_",
+          "u_config/_1674_", "u_config/_1676_", "u_config/_1688_", "u_config/_1690_",
+          "u_config/_1693_", "u_config/_1695_", "u_config/_1698_", "u_config/_1700_",
+          "u_config/_1703_", "u_config/_1705_", "u_config/_1671_", "u_config/_1673_",
+          "u_config/_1675_", "u_config/load_slew30030", "u_config/_1666_", "u_config/_1665_",
+          "u_config/_1664_", "u_config/_1667_", "u_config/_1670_", "load_slew24868",
+          "u_config/_1669_", "load_slew24869", "u_config/_1668_", "load_slew24871",
+          "load_slew24870", "load_slew24866", "load_slew24865"]
+reason = "gates and buffers of the old cones of u_config's read data registers 8, 9 and 12 to 15, swept once the new cones drive those registers; the list is cells_removed.txt of the ECO stage"
+
+# ------------------------------------------------------------
+# Size of the ECO
+# ------------------------------------------------------------
+# The bounds are derived in the run record of the ECO.
+[[goal]]
+figure = "cells_added"
+max    = 150
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 400
+
+# ------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/koto_crd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/koto_crd.shift.sdc"]
+
+# ------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "koto_lane"
+lef  = "build/koto_lane/final/koto_lane.lef"
+gds  = "build/koto_lane/final/koto_lane.gds"
+lib  = { slow = "build/koto_lane/final/koto_lane_slow.lib", typical = "build/koto_lane/final/koto_lane_typical.lib", fast = "build/koto_lane/final/koto_lane_fast.lib" }
+
+# ------------------------------------------------------------
+# Ports in the shift mode
+# ------------------------------------------------------------
+# In the shift mode every port is timed against scan_clk, with a fifth of
+# its period on each side.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# In the functional mode the chain of cfg_clk flops stays timed at its scan
+# ports, which share the core_clk budget of the other test ports.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.35]
+
+# ------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "the SoC asserts both resets without a clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["lane*_ret_rst_n"]
+to     = ["u_lane*.ret_rst_n"]
+reason = "each lane synchronizes its ret reset in both of its domains, which the lane's own run checks"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan inputs are read only while scan_en is 1, in the shift mode"
+
+# ------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot", "s_axi_arprot"]
+reason = "AXI4-Lite protection bits carry no meaning for these registers"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]",
+          "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]",
+          "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word-aligned, and no register field lies in bits 9 to 15 or 26 to 31"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every access is answered OKAY, as the interface specifies"
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
