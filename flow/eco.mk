@@ -81,10 +81,11 @@ eco-bench-negative: $(ECO_NEGATIVE)/source.done $(BENCH_CASES)
 # Synthesis of the patched top
 # ------------------------------------------------------------
 # The same script, constraints and lane view as release 1.0's top, on the
-# patched copy. equiv compares the ECO's final netlist with this one.
+# patched copy, with one bound more for the new logic (see its file).
+# equiv compares the ECO's final netlist with this one.
 SYNTH_TOP_koto_crd_eco   = koto_crd
 SYNTH_FILES_koto_crd_eco = $(addprefix $(ECO_SRC)/,$(SYNTH_FILES_koto_crd))
-SYNTH_SDC_koto_crd_eco   = $(SYNTH_SDC_koto_crd)
+SYNTH_SDC_koto_crd_eco   = $(ECO)/synth.sdc
 SYNTH_WORDS_koto_crd_eco = $(SYNTH_WORDS_koto_crd)
 
 .PHONY: eco-synth
@@ -92,6 +93,8 @@ SYNTH_WORDS_koto_crd_eco = $(SYNTH_WORDS_koto_crd)
 eco-synth: $(ECO)/synth.done
 
 $(ECO)/synth.sha: $(ECO)/source.done $(LANE)/views.done FORCE
+	@cat $(SYNTH_SDC_koto_crd) constraints/koto_crd.eco_synth.sdc > $(ECO)/synth.sdc.new
+	@cmp -s $(ECO)/synth.sdc.new $(ECO)/synth.sdc && rm $(ECO)/synth.sdc.new || mv $(ECO)/synth.sdc.new $(ECO)/synth.sdc
 	@$(STAMP) $@ $(SYNTH_FILES_koto_crd_eco) $(SYNTH_SDC_koto_crd_eco) tools/synth.tcl \
 	  $(LANE_VIEWS_TOP)/koto_lane_slow.lib $(LANE_LEF) 'text:$(SYNTH_WORDS_koto_crd_eco)' 'text:$(SYNTH_VERSION)'
 
@@ -133,21 +136,36 @@ eco_layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/koto_crd/config.mk WORK_HOME=$(abspath $(ECO)/orfs) \
   KOTO_ROOT=$(CURDIR) KOTO_BUILD=$(abspath $(TOP)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) $(1)
 
+# Hold repair of the new cones, one mode and corner a session:
+# $(call eco_hold,STEP,CORNER,VIEW CORNER,SDC,START,RESULT)
+define eco_hold
+	KOTO_START=$(ECO)/layout/$(5).odb KOTO_EDITS=$(ECO)/cones/edits.tcl KOTO_OUT=$(ECO)/layout KOTO_STEP=$(1) \
+	  KOTO_RESULT=$(ECO)/layout/$(6).odb KOTO_FILL_CELLS="$(ECO_FILL)" KOTO_SDC=$(4) KOTO_CORNER=$(2) \
+	  KOTO_HOLD_MARGIN=10 KOTO_EXTRA_LIBS="$(LANE_VIEWS_TOP)/koto_lane_$(3).lib $(RAM_LIB)" \
+	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	  $(call layout_script,flow/koto_crd/eco_hold.tcl) > $(ECO)/layout/eco_hold_$(1).log 2>&1 \
+	  || { tail -30 $(ECO)/layout/eco_hold_$(1).log; exit 1; }
+endef
+
 eco-layout: $(ECO)/layout.done
 
 $(ECO)/layout.sha: $(ECO)/cones.done $(TOP)/final.done FORCE
-	@$(STAMP) $@ $(TOP_RUN)/6_final.odb $(ECO)/cones/edits.tcl flow/koto_crd/eco.tcl flow/koto_crd/fastroute.tcl \
+	@$(STAMP) $@ $(TOP_RUN)/6_final.odb $(ECO)/cones/edits.tcl flow/koto_crd/eco.tcl flow/koto_crd/eco_hold.tcl flow/koto_crd/fastroute.tcl \
 	  flow/common/libraries.tcl 'text:$(LAYOUT_VERSION)'
 
 $(ECO)/layout.done: $(ECO)/layout.sha
 	@rm -rf $(ECO)/orfs $(ECO)/layout && mkdir -p $(ECO_RUN) $(ECO)/layout
 	test -n "$(ECO_FILL)"
 	KOTO_START=$(TOP_RUN)/6_final.odb KOTO_EDITS=$(ECO)/cones/edits.tcl KOTO_OUT=$(ECO)/layout \
-	  KOTO_RESULT=$(ECO_RUN)/5_route.odb KOTO_FILL_CELLS="$(ECO_FILL)" KOTO_SDC=$(SYNTH_SDC_koto_crd) KOTO_SETUP_MARGIN=25 KOTO_MODULE=u_config \
-	  KOTO_EXTRA_LIBS="$(LANE_VIEWS_TOP)/koto_lane_slow.lib $(RAM_LIB)" \
+	  KOTO_RESULT=$(ECO)/layout/eco_setup.odb KOTO_FILL_CELLS="$(ECO_FILL)" KOTO_SDC=$(SYNTH_SDC_koto_crd) \
+	  KOTO_SETUP_MARGIN=25 KOTO_MODULE=u_config KOTO_EXTRA_LIBS="$(LANE_VIEWS_TOP)/koto_lane_slow.lib $(RAM_LIB)" \
 	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 	  $(call layout_script,flow/koto_crd/eco.tcl) > $(ECO)/layout/eco.log 2>&1 \
 	  || { tail -30 $(ECO)/layout/eco.log; exit 1; }
+	$(call eco_hold,func_fast,FF,fast,$(SYNTH_SDC_koto_crd),eco_setup,hold_func)
+	$(call eco_hold,shift_slow,SS,slow,constraints/koto_crd.shift.sdc,hold_func,hold_shift_slow)
+	$(call eco_hold,shift_fast,FF,fast,constraints/koto_crd.shift.sdc,hold_shift_slow,hold_shift_fast)
+	cp $(ECO)/layout/hold_shift_fast.odb $(ECO_RUN)/5_route.odb
 	cp $(TOP_RUN)/5_route.sdc $(ECO_RUN)/5_route.sdc
 	@touch $@
 
@@ -218,3 +236,24 @@ eco-signoff: lane-views top-final $(ECO)/final.done $(ECO)/source.done
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------
+# CI checks of the ECO's layout
+# ------------------------------------------------------------
+# The same figures and verdict as the levels' own flow check, on the
+# ECO's final database, with the top's list of unconstrained endpoints.
+ECO_FIGURES = $(ECO)/flow_checks
+
+.PHONY: eco-flow-check
+
+eco-flow-check: $(ECO)/final.done
+	@rm -rf $(ECO_FIGURES) && mkdir -p $(ECO_FIGURES)
+	for corner in slow fast; do \
+	  KOTO_ODB=$(ECO_RUN)/6_final.odb KOTO_STAGE=final KOTO_SPEF=$(ECO_RUN)/6_final.spef KOTO_SDC=$(SYNTH_SDC_koto_crd) \
+	    KOTO_CORNER=$$corner KOTO_EXTRA_LIBS="$(LANE_VIEWS_TOP)/koto_lane_$$corner.lib $(RAM_LIB)" KOTO_OUT=$(ECO_FIGURES) \
+	    KOTO_DRC_REPORT=$(ECO)/layout/eco_route_drc.rpt \
+	    $(call layout_script,flow/common/flow_checks.tcl) > $(ECO_FIGURES)/$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_FIGURES)/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_flow.py --pending $(PENDING) --level koto_crd_eco $(ECO_FIGURES) \
+	  --endpoints koto_crd_eco constraints/koto_crd.unconstrained.toml

@@ -29,9 +29,8 @@ except = ["u_config/_1692_", "u_config/_1697_", "u_config/_1702_", "u_config/_17
           "u_config/_1693_", "u_config/_1695_", "u_config/_1698_", "u_config/_1700_",
           "u_config/_1703_", "u_config/_1705_", "u_config/_1671_", "u_config/_1673_",
           "u_config/_1675_", "u_config/load_slew30030", "u_config/_1666_", "u_config/_1665_",
-          "u_config/_1664_", "u_config/_1667_", "u_config/_1670_", "load_slew24868",
-          "u_config/_1669_", "load_slew24869", "u_config/_1668_", "load_slew24871",
-          "load_slew24870", "load_slew24866", "load_slew24865"]
+          "u_config/_1664_", "u_config/_1667_", "u_config/_1670_", "u_config/_1669_",
+          "u_config/_1668_"]
 reason = "gates and buffers of the old cones of u_config's read data registers 8, 9 and 12 to 15, swept once the new cones drive those registers; the list is cells_removed.txt of the ECO stage"
 
 # ------------------------------------------------------------

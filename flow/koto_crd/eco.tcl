@@ -335,6 +335,8 @@ proc extract_and_report {label} {
   return $slack
 }
 
+# The repair may spend area on the few new cells to gain time
+set_opt_config -area_per_period 100 -effort high -keep_cones 0
 set new_names [lmap inst $new_insts { $inst getName }]
 set repair_rounds 0
 while {[extract_and_report round$repair_rounds] < $::env(KOTO_SETUP_MARGIN) && $repair_rounds < 3} {
