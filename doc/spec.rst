@@ -702,7 +702,8 @@ access rate (section 8.5) and not as 32 macros clocked every cycle.
 Each decoder emits one codeword, half a complex sample, a cycle, and the N
 decoders run in lockstep, so a lane peaks at N/2 samples a cycle. At
 N = 8 that is one 128-bit beat a cycle, and at N = 4 a beat every second
-cycle. A lane must sustain at least 90% of its peak while the fill port
+cycle on average, sent as one burst of eight beats in consecutive cycles
+every 16 cycles. A lane must sustain at least 90% of its peak while the fill port
 writes one beat in four. The rates behind that are derived below.
 
 - Reads. A group of N blocks every 16 cycles needs N/16 reads a cycle, 0.5

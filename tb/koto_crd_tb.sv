@@ -1636,7 +1636,7 @@ module koto_crd_tb;
   // Each lane alone, so no read contends. With ample credits a lane also
   // streams at its peak: the decoders run in lockstep, a codeword a cycle
   // each, and a group's blocks are read while the group before it decodes,
-  // so each group's bursts follow the last one's without a gap.
+  // so a group starts every 16 cycles.
   task automatic run_latency();
     logic [31:0] perf;
     int          largest = 0;
@@ -1755,13 +1755,17 @@ module koto_crd_tb;
     return (decoders_read == 8) ? GROUP_FIRST_BEAT_D8 : GROUP_FIRST_BEAT_D8 + 8;
   endfunction
 
-  // Beats in consecutive cycles, or every second cycle at four decoders
+  // A group takes 16 cycles and leaves as D / 4 bursts of eight beats in
+  // consecutive cycles, so at peak a burst begins every 64 / D cycles. At
+  // four decoders that is eight beats and eight idle cycles, a beat every
+  // second cycle on average, and the run ends with the last group's beats.
   task automatic check_peak(int lane);
-    int spacing = 8 / decoders_read;
+    int burst_spacing = 64 / decoders_read;
     int cycles = int'((rx_last_ns[lane] - rx_first_ns[lane]) / period_ns);
-    if (cycles != (rx_beats[lane] - 1) * spacing)
-      fail($sformatf("lane %0d sent %0d beats over %0d cycles, expected a beat every %0d", lane,
-                     rx_beats[lane], cycles + 1, spacing));
+    int expected = (rx_beats[lane] / 8 - 1) * burst_spacing + 7;
+    if (rx_beats[lane] % 8 != 0 || cycles != expected)
+      fail($sformatf("lane %0d sent %0d beats over %0d cycles, expected %0d at a burst every %0d", lane,
+                     rx_beats[lane], cycles + 1, expected + 1, burst_spacing));
   endtask
 
   // Fill beats back to back on a bank pair and its neighbour, which hold

@@ -104,7 +104,7 @@ bench-negative: $(BENCH_BINARY) $(BENCH_CASES)
 # The lanes take NUM_DECODERS from the package, so a copy of it with 4 is
 # compiled in its place.
 BENCH_N4_DIR  = $(BENCH_DIR)/n4
-BENCH_N4_RUNS ?= decode malformed reset_ret workload
+BENCH_N4_RUNS ?= decode malformed reset_ret latency workload
 BENCH_N4_PKG  = $(BENCH_N4_DIR)/koto_pkg.sv
 
 $(BENCH_N4_PKG): rtl/common/koto_pkg.sv

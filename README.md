@@ -104,8 +104,9 @@ weak, each recorded in the runs document.
   which the target counts as a failure. Mutant 95 (lane) differs at the
   lane's own ports; through the top at eight decoders the bench cannot see
   it, which nothing proves. The mutant checks pass their bars all the same.
-- The latency run's older peak check fails on a four-decoder build; the
-  four-decoder bench does not run the latency test.
+- The four-decoder bench (`make bench-n4`, which now runs the latency
+  test) is not part of CI or `make signoff`, since its own simulator build
+  takes about 17 minutes on two threads.
 - The scan shift simulation has no delays, so it checks the chains'
   order and polarity, not their timing, which sign-off checks.
 - The flow's own timing check still reports unconstrained endpoints at
