@@ -3,7 +3,7 @@
 # CI checks on each level's last layout
 # ============================================================
 
-.PHONY: flow-check lane-flow-check top-flow-check lane-flow-figures top-flow-figures
+.PHONY: flow-check lane-flow-check top-flow-check lane-flow-figures top-flow-figures flow-check-negative
 
 FLOW_CHECKS ?= $(BUILD)
 PENDING     ?= signoff/pending
@@ -72,3 +72,46 @@ top-flow-check: top-flow-figures
 
 flow-check: lane-flow-figures top-flow-figures
 	$(PYTHON) scripts/check_flow.py --pending $(PENDING) --level koto_lane $(LANE_FIGURES) --level koto_crd $(TOP_FIGURES)
+
+# ------------------------------------------------------------
+# Negative cases of the verdict
+# ------------------------------------------------------------
+# Each case spoils a copy of the last figures of one level, and the
+# verdict must fail with its own message, so that a crash or a wrong
+# reason does not count as a catch. The untouched copies must pass.
+FLOW_BAD   = $(FLOW_CHECKS)/flow_check_negative
+flow_comma = ,
+
+# A count in a copy: $(call flow_count,FILE,FIGURE,CHANGE)
+flow_count = awk -F'\t' -v OFS='\t' '$$1 == "$(2)" { $$2 += $(3) } 1' $(1) > $(1).new && mv $(1).new $(1)
+
+# Spoils, each run in its copy
+FLOW_SPOIL_extra_endpoint = echo 'u_config/write_word[0]$$_DFFE_PP_/D' >> unconstrained_slow.txt && \
+                            $(call flow_count,figures_slow.tsv,unconstrained_endpoints,1)
+FLOW_SPOIL_stale_group    = for corner in slow fast; do sed -i '/^fwd_clk$$/d' unconstrained_$$corner.txt && \
+                            $(call flow_count,figures_$$corner.tsv,unconstrained_endpoints,-1); done
+FLOW_SPOIL_unread_line    = echo 'Warning: There are 2 generated clocks without a source.' > check_setup_unread_fast.txt && \
+                            $(call flow_count,figures_fast.tsv,check_setup_unread,1)
+
+# $(call flow_case,NAME,LEVEL,EXIT CODE OR EMPTY,LINE OF THE VERDICT)
+define flow_case
+	@rm -rf $(FLOW_BAD)/$(1) && mkdir -p $(FLOW_BAD)/$(1) && cp $(FLOW_CHECKS)/$(2)/flow_checks/* $(FLOW_BAD)/$(1)/
+	$(if $(FLOW_SPOIL_$(1)),@cd $(FLOW_BAD)/$(1) && $(FLOW_SPOIL_$(1)))
+	@status=0; $(PYTHON) scripts/check_flow.py --pending $(PENDING) --level $(2) $(FLOW_BAD)/$(1) \
+	  > $(FLOW_BAD)/$(1).txt || status=$$?; \
+	grep -E '$(4)' $(FLOW_BAD)/$(1).txt || { cat $(FLOW_BAD)/$(1).txt; echo "$(1): no line '$(4)'"; exit 1; }; \
+	$(if $(3),test $$status -eq $(3) || { echo "$(1): exit $$status$(flow_comma) expected $(3)"; exit 1; };) \
+	echo "$(1): verdict as expected (exit $$status)"
+endef
+
+flow-check-negative:
+	@for level in koto_lane koto_crd; do for corner in slow fast; do \
+	  test -f $(FLOW_CHECKS)/$$level/flow_checks/unconstrained_$$corner.txt \
+	    || { echo "$(FLOW_CHECKS)/$$level/flow_checks has no endpoint names: run make flow-check"; exit 1; }; \
+	done; done
+	$(call flow_case,top_good,koto_crd,,^  koto_crd.flow.unconstrained +pass )
+	$(call flow_case,lane_good,koto_lane,,^  koto_lane.flow.unconstrained +pass )
+	$(call flow_case,extra_endpoint,koto_crd,1,koto_crd.flow.unconstrained +fail +1 endpoint not on koto_crd.unconstrained.toml: u_config/write_word\[0\]\$$_DFFE_PP_/D \(slow\))
+	$(call flow_case,stale_group,koto_lane,1,koto_lane.flow.unconstrained +fail +.fwd_clk. of group .forwarded clock. matches no endpoint.* \(slow and fast\))
+	$(call flow_case,unread_line,koto_crd,1,koto_crd.flow.unconstrained +fail +1 line of check_setup.s output unread$(flow_comma) the first .Warning: There are 2 generated clocks)
+	@echo "flow-check-negative: each good copy passes and each spoiled copy fails"

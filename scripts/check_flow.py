@@ -9,13 +9,23 @@
 # hold_ss, setup_ff and hold_ff (for example koto_crd.flow.setup_ss). The key
 # has no colon, since the sign-off command reads every key with one as its own.
 
+# The unconstrained check compares the endpoints that check_setup names
+# with the level's list, constraints/LEVEL.unconstrained.toml unless
+# --endpoints names another. It fails on an endpoint that the list lacks,
+# on an entry that matches no endpoint, and on any line of check_setup's
+# output that flow_checks.tcl could not read.
+
 import argparse
 import fnmatch
+import re
 import sys
+import tomllib
 from pathlib import Path
 
 ROUTED = {"route", "final"}
 CORNERS = {"ss": "slow", "ff": "fast"}
+ROOT = Path(__file__).resolve().parent.parent
+SHOWN = 5
 
 
 class Unreadable(Exception):
@@ -49,6 +59,87 @@ def number(figures, name):
 
 
 # ------------------------------------------------------------
+# Endpoint list
+# ------------------------------------------------------------
+# In an entry "*" stands for any run of characters without "/", and every
+# other character, brackets included, for itself.
+def entry_pattern(entry):
+    parts = ("[^/]*" if part == "*" else re.escape(part) for part in re.split(r"(\*)", entry))
+    return re.compile("".join(parts))
+
+
+def read_endpoint_list(path):
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    try:
+        with path.open("rb") as file:
+            content = tomllib.load(file)
+    except tomllib.TOMLDecodeError as error:
+        raise Unreadable(f"{path}: {error}") from None
+    if set(content) != {"group"} or not isinstance(content["group"], list):
+        raise Unreadable(f"{path} must hold [[group]] tables and nothing else")
+    entries = []
+    for number, group in enumerate(content["group"], 1):
+        name = group.get("name")
+        if set(group) != {"name", "reason", "endpoints"} or not isinstance(name, str) or not name.strip():
+            raise Unreadable(f"{path}: group {number} must have exactly a name, a reason and endpoints")
+        if not isinstance(group["reason"], str) or not group["reason"].strip():
+            raise Unreadable(f"{path}: group '{name}' gives no reason")
+        listed = group["endpoints"]
+        if not isinstance(listed, list) or not listed or not all(isinstance(entry, str) and entry for entry in listed):
+            raise Unreadable(f"{path}: group '{name}' must list its endpoints as strings")
+        entries += [(name, entry, entry_pattern(entry)) for entry in listed]
+    return entries
+
+
+def read_lines(path):
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    return [line.strip() for line in path.read_text().splitlines() if line.strip()]
+
+
+def counted(count, word):
+    return f"{count} {word}" if count == 1 else f"{count} {word}s"
+
+
+def shown(names):
+    more = f" and {len(names) - SHOWN} more" if len(names) > SHOWN else ""
+    return ", ".join(names[:SHOWN]) + more
+
+
+# Both corners are compared, and a problem found at both is given once.
+def endpoint_check(folder, figures, list_path):
+    entries = read_endpoint_list(list_path)
+    problems = {}
+    counts = []
+    for corner, corner_figures in figures.items():
+        unread = int(number(corner_figures, "check_setup_unread"))
+        names = read_lines(folder / f"unconstrained_{corner}.txt")
+        if unread:
+            lines = read_lines(folder / f"check_setup_unread_{corner}.txt")
+            first = lines[0] if lines else "not written"
+            problems.setdefault(f"{counted(unread, 'line')} of check_setup's output unread, the first '{first}'",
+                                []).append(corner)
+            continue
+        if len(names) != int(number(corner_figures, "unconstrained_endpoints")):
+            raise Unreadable(f"unconstrained_{corner}.txt doesn't hold the {corner} count of endpoints")
+        counts.append(len(names))
+        unlisted = [name for name in names if not any(pattern.fullmatch(name) for _, _, pattern in entries)]
+        if unlisted:
+            problems.setdefault(f"{counted(len(unlisted), 'endpoint')} not on {list_path.name}: {shown(unlisted)}",
+                                []).append(corner)
+        for group, entry, pattern in entries:
+            if not any(pattern.fullmatch(name) for name in names):
+                problems.setdefault(f"'{entry}' of group '{group}' matches no endpoint, so the list is stale",
+                                    []).append(corner)
+    if problems:
+        return False, "\n".join(f"{text} ({' and '.join(corners)})" for text, corners in problems.items())
+    groups = len({group for group, _, _ in entries})
+    return True, (f"{counted(max(counts), 'unconstrained endpoint')}, each on {list_path.name} "
+                  f"({counted(groups, 'group')})")
+
+
+# ------------------------------------------------------------
 # Checks of one level
 # ------------------------------------------------------------
 # Each check gives (passed, text), or (None, text) where the stage
@@ -65,7 +156,7 @@ def slack_check(corner, kind):
     return worst >= 0, f"WNS {worst:.1f} ps, TNS {total:.1f} ps"
 
 
-def level_checks(folder):
+def level_checks(folder, list_path):
     slow = fast = None
     problem = None
     try:
@@ -79,7 +170,7 @@ def level_checks(folder):
     routed = stage in ROUTED
 
     checks = {
-        "unconstrained": lambda: count_check([slow, fast], ["unconstrained_endpoints"], "unconstrained endpoints"),
+        "unconstrained": lambda: endpoint_check(folder, {"slow": slow, "fast": fast}, list_path),
         "sdc_unmatched": lambda: count_check([slow, fast], ["sdc_unmatched"], "SDC warnings of no match"),
         "placement":     lambda: count_check([slow], ["placement_faults"], "failed placement checks"),
         "macros":        lambda: count_check([slow], ["macro_faults"], f"faults in {int(number(slow, 'macros'))} macros"),
@@ -125,14 +216,22 @@ def main():
     parser = argparse.ArgumentParser(description="CI verdict on layout figures")
     parser.add_argument("--level", nargs=2, action="append", required=True, metavar=("NAME", "FOLDER"),
                         help="level name and the folder of its figures")
+    parser.add_argument("--endpoints", nargs=2, action="append", default=[], metavar=("NAME", "LIST"),
+                        help="a level's list of unconstrained endpoints, in place of "
+                             "constraints/NAME.unconstrained.toml")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     arguments = parser.parse_args()
+    lists = {level: Path(path) for level, path in arguments.endpoints}
+    unknown = set(lists) - {level for level, _ in arguments.level}
+    if unknown:
+        parser.error(f"--endpoints names no level given: {', '.join(sorted(unknown))}")
 
     pending = read_pending(arguments.pending)
     covered = {row[2]: [] for row in pending}
     failures = 0
     for level, folder in arguments.level:
-        stage, results = level_checks(Path(folder))
+        list_path = lists.get(level, ROOT / "constraints" / f"{level}.unconstrained.toml")
+        stage, results = level_checks(Path(folder), list_path)
         print(f"{level}: {stage} stage, figures in {folder}")
         for name, (passed, text) in results.items():
             key = f"{level}.flow.{name}"
@@ -149,7 +248,10 @@ def main():
                 failures += 1
                 if rows:
                     text = f"{text} (its pending row gives no reason)"
-            print(f"  {key:<32} {verdict:<8} {text}")
+            first, *rest = text.split("\n")
+            print(f"  {key:<32} {verdict:<8} {first}")
+            for line in rest:
+                print(f"  {'':<32} {'':<8} {line}")
             for row in rows:
                 covered[row[2]].append(passed)
 

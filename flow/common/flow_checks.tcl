@@ -64,13 +64,61 @@ if {[info exists ::env(KOTO_SPEF)]} {
 # ------------------------------------------------------------
 # Unconstrained endpoints
 # ------------------------------------------------------------
+# check_setup gives each finding as a count in a heading, then its pins
+# indented, one a line, with the timer's tagged messages in between. Any
+# other line, and a heading whose count its pins don't match, is written
+# to the unread file, and the verdict fails on it.
 tee -variable setup_log {check_setup -verbose}
 write_text $out/check_setup_$corner.txt $setup_log
-set unconstrained 0
-if {[regexp {unconstrained endpoint} $setup_log] && ![regexp {(\d+) unconstrained endpoint} $setup_log -> unconstrained]} {
-  set unconstrained unread
+
+set finding_kinds {
+  endpoints {^unconstrained endpoints?$}
+  inputs    {^input ports? missing set_input_delay$}
+  outputs   {^output ports? missing set_output_delay$}
+  unclocked {^unclocked register/latch pins?$}
 }
-puts $figures "unconstrained_endpoints\t$unconstrained"
+set finding_pins   {}
+set finding_counts {}
+set setup_unread   {}
+set kind ""
+foreach line [split $setup_log \n] {
+  if {[string trim $line] eq "" || [regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\] } $line]} continue
+  if {[regexp {^Warning: There (?:is|are) ([0-9]+) (.+)\.$} $line -> count finding]} {
+    set kind ""
+    dict for {name pattern} $finding_kinds {
+      if {[regexp $pattern $finding] && ![dict exists $finding_counts $name]} {
+        set kind $name
+      }
+    }
+    if {$kind eq ""} {
+      lappend setup_unread $line
+    } else {
+      dict set finding_counts $kind $count
+      dict set finding_pins $kind {}
+    }
+    continue
+  }
+  if {$kind ne "" && [regexp {^  (\S+)$} $line -> pin]} {
+    dict lappend finding_pins $kind $pin
+    continue
+  }
+  lappend setup_unread $line
+}
+dict for {kind count} $finding_counts {
+  set listed [llength [dict get $finding_pins $kind]]
+  if {$listed != $count} {
+    lappend setup_unread "check_setup counts $count $kind but lists $listed"
+  }
+}
+
+set endpoints {}
+if {[dict exists $finding_pins endpoints]} {
+  set endpoints [dict get $finding_pins endpoints]
+}
+write_text $out/unconstrained_$corner.txt [join $endpoints \n]
+write_text $out/check_setup_unread_$corner.txt [join $setup_unread \n]
+puts $figures "unconstrained_endpoints\t[llength $endpoints]"
+puts $figures "check_setup_unread\t[llength $setup_unread]"
 
 # ------------------------------------------------------------
 # Setup and hold
