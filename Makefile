@@ -66,6 +66,9 @@ ci-top-signoff:
 ci-lane-early: lane-place
 	signoff run signoff/koto_lane.toml --early $(LANE_PLACED) -j $(NUM_CORES) --out $(CI_DIR)/early/koto_lane
 
+ci-eco-signoff: $(ECO)/source.done
+	signoff run signoff/koto_crd_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_crd_eco
+
 ci-top-early: top-place
 	signoff run signoff/koto_crd.toml --early $(TOP_PLACED) -j $(NUM_CORES) --out $(CI_DIR)/early/koto_crd
 
@@ -76,7 +79,8 @@ ci-top-early: top-place
 # the early sign-off checks, equivalence of each level's last netlist and
 # the gate on the flow's results. Lint and the sign-off subsets need no
 # layout, so they run beside the flow from the start.
-CI_STEPS   := lint ci-lane-signoff ci-top-signoff lane-views top-final ci-lane-early ci-top-early equiv flow-check
+CI_STEPS   := lint ci-lane-signoff ci-top-signoff lane-views top-final ci-lane-early ci-top-early equiv flow-check \
+              ci-eco-signoff eco-final eco-flow-check
 CI_RESULTS := $(CI_DIR)/results
 
 # Cores of each step
@@ -92,6 +96,9 @@ CI_CORES_ci-lane-early   := 2
 CI_CORES_ci-top-early    := 2
 CI_CORES_equiv           := 4
 CI_CORES_flow-check      := 2
+CI_CORES_ci-eco-signoff  := 3
+CI_CORES_eco-final       := $(NUM_CORES)
+CI_CORES_eco-flow-check  := 2
 
 # A job of a step: $(call ci_job,RESULT,TARGET,RESULTS NEEDED)
 # RESULT is the step's name, or STEP.place for the placement that a level's
@@ -141,7 +148,18 @@ $(CI_RESULTS)/equiv: $(CI_RESULTS)/top-final
 
 # The gate reads whatever stage each level reached, so it only waits.
 $(CI_RESULTS)/flow-check: $(CI_RESULTS)/lane-views $(CI_RESULTS)/top-final
-	$(call ci_job,flow-check,flow-check,)
+	$(call ci_job,flow-check,flow-check flow-check-negative,)
+
+# Release 1.1: the ECO's checks of the patched sources need no layout, and
+# its stage starts from the routed top of release 1.0.
+$(CI_RESULTS)/ci-eco-signoff:
+	$(call ci_job,ci-eco-signoff,ci-eco-signoff,)
+
+$(CI_RESULTS)/eco-final: $(CI_RESULTS)/top-final
+	$(call ci_job,eco-final,eco-final,top-final)
+
+$(CI_RESULTS)/eco-flow-check: $(CI_RESULTS)/eco-final
+	$(call ci_job,eco-flow-check,eco-flow-check,eco-final)
 
 # Every job starts as soon as its order allows. A step's line adds up the
 # times of its jobs, and a step with no result fails.

@@ -110,7 +110,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=decode",
-      "+test=malformed",
+      "+test=malformed_error",
       "+test=conflict",
       "+test=refill",
       "+test=reset_core",
@@ -120,8 +120,7 @@
       "+test=restart",
       "+test=credits",
       "+test=latency",
-      "+test=workload",
-      "+test=error"
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",

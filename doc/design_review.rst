@@ -180,7 +180,9 @@ the case that it could break, and is listed with its cover. L5 to L10
 were also read as a list of changes in a second review, which had only
 the requirements and the plan. Its findings are given in the rows they
 concern. L11 to L14 follow from the review of the landed design at the
-close of the layout work.
+close of the layout work. E1 to E3 are the hazards of the ECO of release
+1.1 (STATUS.ERROR and ID version 2), each worked through against the case
+given.
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +351,35 @@ close of the layout work.
        tighter skew bound for the tree builder was tried and dropped, since
        it deepened the tree (top-final-18).
      - make flat-timing: 56.3 ps at SS on top-final-22
+   * - E1
+     - ERROR crosses from core_clk, where the lanes' MALFORMED counts are
+       registered, into the cfg_clk read data register. A flag with a
+       register of its own would lag the count, so a STATUS read and a
+       LANEn_ERRORS read at one edge could disagree.
+     - low
+     - ERROR is the count compared with zero at the read multiplexer, from
+       the same sample as the LANEn_ERRORS read (interface, section 3.1).
+       The clocks are related 2:1 in phase, so the path is an ordinary
+       single-cycle path of 709 ps, timed at every corner.
+     - The bench's error run (STATUS against LANEn_ERRORS in traffic), and
+       the ECO's sign-off slack and crossings checks
+   * - E2
+     - A core reset clears MALFORMED within seven core_clk edges, while a
+       cfg or ret reset leaves it. A flag with state could keep a stale 1
+       after a core reset, or be cleared by a cfg reset while the count
+       stays.
+     - low
+     - ERROR holds no state, so each reset acts on it only through the
+       count (interface, section 3.1).
+     - The bench's error run: each reset alone in mid-traffic, and a read
+       in the first cycle after each reset ends
+   * - E3
+     - On the routed top, the first ECO missed setup by 2.2 ps at SS (a
+       five-level OR that synthesis built for area) and shift-mode hold by
+       11.8 ps at SS (the sweep took out the old cones' hold buffers).
+     - medium
+     - The patched RTL is synthesized with a 150 ps bound from the lanes'
+       counts to the read data registers, and hold is repaired on the new
+       cells alone in both modes at SS and FF.
+     - The ECO's sign-off: slack in both modes at SS, TT and FF, equiv
+       and frozen

@@ -266,8 +266,9 @@ leaves the slave running, at the first edge after the reset is released.
 =================  ===============================================  ==========================================
 Reset              Effect on ERROR                                  Read in the first cycle after it ends
 =================  ===============================================  ==========================================
-core_rst_n         Falls to 0 with MALFORMED, by the seventh        0 in every bit, until a lane that has
-                   rising edge of core_clk after core_rst_n falls   started again decodes a malformed block
+core_rst_n         Falls to 0 with MALFORMED: a read accepted       0 in every bit, until a lane that has
+                   after the seventh rising edge of core_clk        started again decodes a malformed block
+                   after core_rst_n falls reads 0
 cfg_rst_n          None. ENABLE is cleared and every lane stops,    1 for each lane whose MALFORMED is not 0
                    and a stop does not clear MALFORMED
 laneN_ret_rst_n    None                                             1 for each lane whose MALFORMED is not 0

@@ -37,7 +37,7 @@ ECO_BENCH_RTL = $(ECO_SRC)/rtl/common/koto_pkg.sv \
                 $(sort $(wildcard $(ECO_SRC)/rtl/lane/*.sv)) \
                 $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv)) \
                 sim/fakeram_256x64.v
-ECO_BENCH_RUNS ?= $(BENCH_RUNS) error
+ECO_BENCH_RUNS ?= $(subst malformed,malformed_error,$(BENCH_RUNS))
 
 eco-bench: $(ECO)/source.done
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO)/bench BENCH_RUNS="$(ECO_BENCH_RUNS)" \
