@@ -337,10 +337,12 @@ The views carry the caveats listed below.
   devices, since the PDK has no LVS deck.
 
 Both levels pass their whole sign-off (lane-signoff-6 and top-signoff-5),
-and no sign-off item is open. The project's pending list keeps two rows of
-its own flow check, which reports unconstrained endpoints (the lanes' pins
-timed through their views, laneN_fwd_clk and the first stages of the reset
-synchronizers) that the sign-off's constrained check passes.
+and no sign-off item is open. The flow's own timing check reports
+unconstrained endpoints (the lanes' pins timed through their views, unread
+AXI4-Lite bits, laneN_fwd_clk and the first stages of the reset
+synchronizers), which the sign-off's constrained check passes. Each is
+named with its reason in a list a level under constraints/, and any other
+endpoint fails the check.
 
 12 Timing view against the layout
 =================================
@@ -385,6 +387,20 @@ most of the loss. The view is therefore safe but pessimistic on the
 forwarded-clock interface, and the launch window report gives the figures
 to use there.
 
+The shift views were compared in the same way, from the shift SDC, in
+which every port is timed against scan_clk. The differences are listed
+below in ps, over 956 port bits timed for setup and 954 for hold. Stream
+outputs and laneN_fwd_clk are data here, since scan_clk times them at its
+port with no shared clock path to credit.
+
+=======  ==============  ==============
+Corner   Setup           Hold
+=======  ==============  ==============
+SS       -1.11 to +0.15  -0.77 to +0.95
+TT       -1.06 to +0.11  -0.72 to +1.03
+FF       -1.05 to +0.10  -0.36 to +0.84
+=======  ==============  ==============
+
 The items listed below were not compared.
 
 - The clock ports (core_clk, cfg_clk, scan_clk and laneN_ret_clk), whose
@@ -395,9 +411,6 @@ The items listed below were not compared.
   outputs, and laneN_fwd_clk, which is a clock output.
 - laneN_ret_rst_n, which carries only a bound to the lane's inner pin.
   The view leaves out every exception that ends on an inner pin.
-- The shift mode. The top's view is written in the functional mode only,
-  and the shift mode is timed from the handed-off shift SDC on the
-  netlist and SPEF.
 - Paths inside the block, pin capacitances, and the view's transition
   and capacitance limits.
 - Parasitics other than the platform's one set of extraction rules, which
