@@ -9,7 +9,8 @@
 # route (the routed repair, the shift-mode hold step, an ECO) prints no
 # table, only a line with the edges and tracks that it leaves over the
 # adjusted capacity, and nothing when it leaves none. The start of an
-# incremental route also states the overflow of the routes it finds. A log
+# incremental route also states the overflow of the routes it finds, and
+# one that leaves none says that it stored no congestion markers. A log
 # with none of these lines fails.
 
 # A round of the routed repair that is undone keeps its line in the log
@@ -25,6 +26,7 @@ REPORT_START = "Final congestion report"
 LAYER_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
 EDGE_LINE = re.compile(r"(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks(?:;\s*(.*?))?\.?\s*$")
 HELD_LINE = re.compile(r"global routes already in memory overflow their gcell edges by (\d+) tracks")
+CLEAN_LINE = "This global route stored no congestion markers"
 REPORT_ROWS_MAX = 40
 
 
@@ -99,6 +101,11 @@ def read_log(path):
                 raise Unreadable(f"{where}: unread overflow line: {line.strip()}")
             reports.append({"where": where, "kind": "incremental", "tracks": int(edges[2]),
                             "edges": int(edges[1]), "note": edges[3] or "", "path": path, "index": index})
+        elif CLEAN_LINE in line:
+            # An incremental route that leaves no overflow prints no edge
+            # line, only this warning about the markers of the route before
+            reports.append({"where": where, "kind": "incremental", "tracks": 0, "edges": 0, "note": "no markers",
+                            "path": path, "index": index})
         elif "already in memory overflow" in line:
             held = HELD_LINE.search(line)
             if not held:
