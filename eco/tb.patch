@@ -528,9 +528,23 @@
    // Short run for the four-state simulator
    task automatic run_xcheck();
      power_up(0);
-@@ -1934,6 +2382,21 @@
+@@ -1876,8 +2324,9 @@
+     $finish;
+   end
+ 
+-  initial begin : main
+-    longint seed;
++  // Bench state and every reset asserted, as at time 0. A run that holds
++  // two tests calls it again between them, from a quiet point.
++  task automatic bench_init();
+     core_rst_n = 1'b0;
+     cfg_rst_n = 1'b0;
+     for (int lane = 0; lane < LANES; lane++) begin
+@@ -1932,8 +2381,22 @@
+     core_judge = 0;
+     cfg_judge = 0;
      lane_judge = 0;
-     error_count = 0;
+-    error_count = 0;
      decoders_read = 8;
 +    error_checks = 0;
 +    error_unjudged = 0;
@@ -550,7 +564,20 @@
      mirror_reset();
      aw_busy = 0;
      w_busy = 0;
-@@ -1969,6 +2432,12 @@
+@@ -1941,6 +2404,12 @@
+     read_busy = 0;
+     read_known = 0;
+     clear_slab();
++  endtask
++
++  initial begin : main
++    longint seed;
++    error_count = 0;
++    bench_init();
+ 
+     verbose = $test$plusargs("verbose");
+     if (!$value$plusargs("test=%s", test_name))
+@@ -1969,6 +2438,14 @@
        "credits":     run_credits();
        "latency":     run_latency();
        "workload":    run_workload();
@@ -558,6 +585,8 @@
 +      // One run for both, since sign-off allows the bench twelve runs
 +      "malformed_error": begin
 +        run_malformed();
++        core_quiet_point();
++        bench_init();
 +        run_error();
 +      end
        "xcheck":      run_xcheck();
