@@ -17,6 +17,24 @@ koto_crd,setup_slack_ns,0.001903
 koto_crd,synth_cells,14651
 koto_crd,timed_endpoints,24330
 koto_crd,wire_length_um,932343
+koto_crd_eco,bench_lane_throughput_pct,98.7
+koto_crd_eco,bench_read_latency_cycles,6
+koto_crd_eco,bench_workload_end_ns,2466
+koto_crd_eco,bench_workload_start_ns,995
+koto_crd_eco,cell_area_um2,5521.29
+koto_crd_eco,core_area_um2,102135
+koto_crd_eco,die_area_um2,104129
+koto_crd_eco,excepted_endpoints,2096
+koto_crd_eco,exceptions,21
+koto_crd_eco,hold_slack_ns,0.002052
+koto_crd_eco,max_delays_ns,0.3
+koto_crd_eco,multicycles,-1
+koto_crd_eco,period_ns,0.70922
+koto_crd_eco,power_mw,84.2886
+koto_crd_eco,setup_slack_ns,0.001903
+koto_crd_eco,synth_cells,15432
+koto_crd_eco,timed_endpoints,24330
+koto_crd_eco,wire_length_um,933031
 koto_lane,bench_lane_throughput_pct,98.7
 koto_lane,bench_read_latency_cycles,6
 koto_lane,bench_workload_end_ns,2466
