@@ -361,8 +361,9 @@ given.
        the same sample as the LANEn_ERRORS read (interface, section 3.1).
        The clocks are related 2:1 in phase, so the path is an ordinary
        single-cycle path of 709 ps, timed at every corner.
-     - The bench's error run (STATUS against LANEn_ERRORS in traffic), and
-       the ECO's sign-off slack and crossings checks
+     - The bench's error test, run as malformed_error (STATUS against
+       LANEn_ERRORS in traffic), and the ECO's sign-off slack and
+       crossings checks (eco-signoff-1)
    * - E2
      - A core reset clears MALFORMED within seven core_clk edges, while a
        cfg or ret reset leaves it. A flag with state could keep a stale 1
@@ -371,8 +372,8 @@ given.
      - low
      - ERROR holds no state, so each reset acts on it only through the
        count (interface, section 3.1).
-     - The bench's error run: each reset alone in mid-traffic, and a read
-       in the first cycle after each reset ends
+     - The bench's error test in the malformed_error run: each reset alone
+       in mid-traffic, and a read in the first cycle after each reset ends
    * - E3
      - On the routed top, the first ECO missed setup by 2.2 ps at SS (a
        five-level OR that synthesis built for area) and shift-mode hold by
@@ -382,4 +383,4 @@ given.
        counts to the read data registers, and hold is repaired on the new
        cells alone in both modes at SS and FF.
      - The ECO's sign-off: slack in both modes at SS, TT and FF, equiv
-       and frozen
+       and frozen (eco-signoff-1)
