@@ -18,20 +18,31 @@ along the east edge with the strip of port buffers beside them, the SRAM
 field of four columns of eight macros facing two pin channels, and the
 crossbar column between the field and the lanes.
 
-**Status: signed off, release 1.0.** One `make signoff` from a clean
-checkout at commit 857a7e1 gave SIGNOFF PASS at `koto_lane` (run
-lane-signoff-6, 27 checks passed) and at `koto_crd` (run top-signoff-5, 29
-checks passed), and every own check of the project passed: flat timing
-across both levels, the per-lane launch window, the scan shift simulation
-through all 40 chains, the summed IR drop, the SLVT share and the partition
-figures (8 of 8 steps, 97 minutes on eight threads). Every lane's stream lies
-within +/-35 ps of its fwd_clk at SS and FF at the top's pins, flat and
-through the lanes' timing views. Release 1.0 is commit 857a7e1; the commits
-after it add only documents, records, the layout pictures and the picture
-target. The sign-off command's release runs (`--release`) on the same
-layouts then gave SIGNOFF PASS at both levels (lane-release-1, 28 checks,
-and top-release-1, 30 checks, the record check among them), as recorded in
-the runs document, section 2.19.
+**Status: signed off, releases 1.0 and 1.1.** Release 1.1 adds ERROR to
+STATUS, a bit a lane that reads 1 while that lane's MALFORMED count is not
+0, so that one read tells firmware whether any lane has decoded a
+malformed block, and reads 2 in ID's version field (interface, sections 3
+and 3.1). The lanes do not change. It is an ECO on release 1.0's routed
+top: `eco/rtl.patch` and `eco/tb.patch` are applied to a copy of the
+sources, the patched top is synthesized, and the six read data registers'
+cones that changed are copied into 1.0's final database, with 141 cells
+added, 37 swept, no released cell moved and 329 nets routed again (runs
+document, section 2.20). Release 1.0's RTL, flow scripts and locked limits
+are unchanged, and `make signoff` still rebuilds and signs it off.
+
+From one clean checkout at commit cf1e6bb, `make signoff` gave SIGNOFF
+PASS at `koto_lane` and `koto_crd` for release 1.0 with every own check
+passing (8 of 8 steps, 100 minutes on eight threads), on final DEFs equal
+to those of lane-final-7 and top-final-22 byte for byte. `make
+eco-signoff` then rebuilt the ECO on that database and gave SIGNOFF PASS
+for the ECO'd top (run eco-signoff-1, configuration
+`signoff/koto_crd_eco.toml`, which includes the top's locked limits), with
+every own check passing on it, and the release run on the ECO
+configuration passed (eco-release-1). Release 1.0 is commit 857a7e1 and
+release 1.1 is commit cf1e6bb; the commits after it add documents,
+records and the CI package list only. The release runs of 1.0 (lane-
+release-1 and top-release-1) are recorded in the runs document, section
+2.19.
 
 ## Targets
 
@@ -40,8 +51,10 @@ measured. The sign-off figures come from one `make signoff` from a clean
 checkout at commit 857a7e1, which rebuilt both levels (lane-final-7 and
 top-final-22, whose final DEFs match the earlier runs of those names byte
 for byte) and ran the whole sign-off of the lane (lane-signoff-6) and of the
-top (top-signoff-5) and the project's own checks. Skew is the spread of the
-late clock arrivals in a group at one corner.
+top (top-signoff-5) and the project's own checks. The same run at commit
+cf1e6bb rebuilt the same DEFs and gave the same figures. Release 1.1's
+figures follow the table. Skew is the spread of the late clock arrivals in
+a group at one corner.
 
 | Target | Limit | koto_lane | koto_crd and across the levels | Run |
 |---|---|---|---|---|
@@ -61,9 +74,31 @@ late clock arrivals in a group at one corner.
 | Outline | 8,177 um2 lane, 104,130 um2 top | 8,176.3 um2 | 104,128.8 um2 | lane-signoff-6, top-signoff-5 |
 | Cells | about 66,000 a lane, 30,000 top (estimates) | 36,790 synthesized, 39,784 placed | 14,651 synthesized, 38,104 placed | lane-signoff-6, top-signoff-5 |
 
+Release 1.1 against release 1.0 is listed below, from the sign-off runs
+top-signoff-5 and eco-signoff-1 in one clean checkout at commit cf1e6bb and
+from the own checks of `make signoff` and `make eco-signoff` there. Slack
+is the sign-off command's worst in each mode and corner.
+
+| Figure | 1.0 | 1.1 |
+|---|---|---|
+| Setup, func SS and FF | +1.9, +14.9 ps | +1.9, +14.9 ps |
+| Hold, func SS and FF | +2.1, +5.0 ps | +2.1, +5.0 ps |
+| Hold, shift SS and FF | +28.3, +5.0 ps | +28.3, +5.0 ps |
+| Window margin through the lanes' views, SS | +0.8 to +1.2 ps | +0.8 to +1.2 ps |
+| Window margin flat, SS and FF | +12.3, +18.1 ps | +12.3, +18.1 ps |
+| core_clk skew, flat, SS | 56.3 ps | 56.3 ps |
+| Placed cells, cell area | 38,104, 5,511.7 um2 | 38,208, 5,521.3 um2 |
+| Static IR drop summed, VDD and VSS | 1.398%, 1.324% | 1.398%, 1.324% |
+| Power on the workload | 84.3 mW | 84.3 mW |
+| SLVT share, whole design | 8.48% | 8.51% |
+| ECO size: cells added, removed, moved; nets rerouted | | 141, 37, 0; 329 (goals 150, 0, 400) |
+
 Each lane's launch window, flat across both levels and through the
 lanes' views, is written by `make launch-window` into
-build/launch_window. The table below is its summary for the final layouts.
+build/launch_window, and by `make eco-signoff` for release 1.1 into
+build/signoff-eco/launch_window. Release 1.1 gives the same figures as
+1.0 in every cell of the table below, which is the summary for the final
+layouts.
 
 <!-- launch window table, written by make launch-window-table -->
 
@@ -109,12 +144,25 @@ weak, each recorded in the runs document.
   takes about 17 minutes on two threads.
 - The scan shift simulation has no delays, so it checks the chains'
   order and polarity, not their timing, which sign-off checks.
-- The flow's own timing check still reports unconstrained endpoints at
-  both levels (the lanes' pins timed through their views, fwd_clk, and the
-  first stages of reset synchronizers under set_max_delay alone), listed in
-  `signoff/pending`; the sign-off's constrained check passes them.
-- The top's timing view holds the functional mode only, and the SPEF of
-  every corner comes from the platform's one set of extraction rules.
+- The flow's own timing check names every unconstrained endpoint in a
+  list a level under `constraints/`, each group with its reason, and fails
+  on any other. The reset synchronizers' first stages stay on it: a clock
+  on the reset ports would time them at their cause, but it changes the
+  released layouts that the ECO of release 1.1 starts from (runs
+  document, section 2.21).
+- The SPEF of every corner comes from the platform's one set of
+  extraction rules.
+- Release 1.1's error test reaches MALFORMED counts of 2^n for n up to 8,
+  so a fault that drops one of bits 9 to 15 from ERROR would pass it, and
+  saturation at 65,535 is not simulated. A lag of ERROR behind MALFORMED
+  by a cycle cannot be seen at the ports, since the specification gives no
+  cycle at which MALFORMED changes.
+- The ECO's new cones meet setup because their synthesis has a bound of
+  its own (`constraints/koto_crd.eco_synth.sdc`); without it synthesis
+  builds them for area and they miss by 2.2 ps at SS (runs document,
+  section 2.20). Its [frozen] exceptions name the cells that the ECO
+  sweeps from release 1.0's layout, so they hold only while make rebuilds
+  that layout unchanged.
 - The locked cell limits (132,000 and 60,000) are twice the requirements'
   estimates, and ret_clk, fwd_clk and scan_clk carry 1 ps of setup
   uncertainty where the limits give 0, which sign-off refuses.
@@ -131,8 +179,10 @@ the layout flow of both levels through detailed routing, the early
 sign-off checks on each placed layout, the equivalence proof of each
 level's routed netlist against the RTL, and the checks of the floorplan and
 of the flow's results against `signoff/pending`. It ends with a line that
-counts the steps that passed and failed. `.ci/run` in a fresh clone with an
-empty HOME passed all 9 steps in 1,103 s at commit f2caf93.
+counts the steps that passed and failed. Release 1.1 adds the ECO's lock,
+design and bench checks, its stage and its flow check. `.ci/run` in a fresh
+clone with an empty HOME passed all 12 steps in 1,545 s at commit 21352f0,
+run beside the sign-off runs of release 1.1.
 
 `make signoff` rebuilds every level, runs the whole sign-off of both (a
 level passes only on SIGNOFF PASS) and then the project's own checks:
@@ -140,15 +190,23 @@ level passes only on SIGNOFF PASS) and then the project's own checks:
 `launch-window` (each lane's window at SS and FF), `scan-shift` (the scan
 shift simulation through all 40 chains), `ir-sum`, `vt-share` and
 `partition-report`. `make signoff SIGNOFF_FLAGS=--record` also writes the
-figures into `runs/signoff.csv`. It took 97 minutes on eight threads
+figures into `runs/signoff.csv`. It took 100 minutes on eight threads
 from a clean checkout. Each own check has a negative target that feeds it a
 bad input (`flat-timing-negative`, `launch-window-negative`,
-`scan-shift-negative`, `targets-negative`).
+`scan-shift-negative`, `targets-negative`, `flow-check-negative`).
+
+`make eco-signoff` rebuilds release 1.1 after release 1.0's databases:
+the patched sources, the ECO on the routed top (`make eco-final`), the
+ECO's whole sign-off and the own checks on the ECO'd top. It took 56
+minutes after `make signoff`. `make eco-bench` runs the bench on the
+patched sources and `make eco-bench-negative` runs its error test on
+release 1.0's RTL, where it must fail.
 
 `make handoff` writes the hand-off views of both levels into
-build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC
-of both modes and a manifest), and `make view-check` compares the top's
-timing view with its own layout. Other targets: `make bench`, `make model`,
+build/handoff (GDS, LEF, Liberty of both modes at SS, TT and FF, netlists,
+SPEF, the SDC of both modes and a manifest) and those of release 1.1 into
+build/handoff-1.1, and `make view-check` and `make view-check-1.1` compare
+the top's timing views with its own layout. Other targets: `make bench`, `make model`,
 `make lint`, `make lane-final`, `make top-final`, `make equiv`,
 `make mutant-proofs`, `make picture`.
 
