@@ -6,7 +6,7 @@
 .PHONY: flow-check lane-flow-check top-flow-check lane-flow-figures top-flow-figures flow-check-negative
 
 FLOW_CHECKS ?= $(BUILD)
-PENDING     ?= signoff/pending
+PENDING     ?= tb/pending
 
 # ------------------------------------------------------------
 # Figures of the last stage reached

@@ -8,7 +8,7 @@
 FLAT      = $(BUILD)/flat
 FLAT_LANE = $(BUILD)/koto_lane/final
 FLAT_TOP  = $(BUILD)/koto_crd/final
-PENDING  ?= signoff/pending
+PENDING  ?= tb/pending
 
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 FLAT_INPUTS   = $(FLAT_LANE)/koto_lane.v $(FLAT_LANE)/koto_lane.spef $(FLAT_LANE)/koto_lane_slow.lib \

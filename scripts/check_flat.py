@@ -4,7 +4,7 @@
 # Verdict on the flat timing reports of both levels
 # ============================================================
 
-# Keys in signoff/pending: flat_timing, launch_window_top and insertion_skew.
+# Keys in tb/pending: flat_timing, launch_window_top and insertion_skew.
 # They have no colon, since the sign-off command reads every key with one
 # as its own. A miss fails whether it is listed or not; the list only
 # gives its reason.
@@ -180,7 +180,7 @@ def main():
     parser = argparse.ArgumentParser(description="Verdict on the flat timing reports")
     parser.add_argument("--reports", type=Path, required=True,
                         help="folder with MODE_CORNER/report.txt for every session")
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     arguments = parser.parse_args()
 
     pending = read_pending(arguments.pending)

@@ -4,7 +4,7 @@
 # CI verdict on each level's layout figures
 # ============================================================
 
-# Keys in signoff/pending: LEVEL.flow.CHECK, with CHECK one of unconstrained,
+# Keys in tb/pending: LEVEL.flow.CHECK, with CHECK one of unconstrained,
 # sdc_unmatched, placement, macros, supply, unrouted, router_drc, setup_ss,
 # hold_ss, setup_ff and hold_ff (for example koto_crd.flow.setup_ss). The key
 # has no colon, since the sign-off command reads every key with one as its own.
@@ -219,7 +219,7 @@ def main():
     parser.add_argument("--endpoints", nargs=2, action="append", default=[], metavar=("NAME", "LIST"),
                         help="a level's list of unconstrained endpoints, in place of "
                              "constraints/NAME.unconstrained.toml")
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     arguments = parser.parse_args()
     lists = {level: Path(path) for level, path in arguments.endpoints}
     unknown = set(lists) - {level for level, _ in arguments.level}
