@@ -73,6 +73,12 @@ transferred at any edge before core_rst_n falls is written, even if the
 reset arrives before edge t+3. The slab is not cleared by any reset. Its
 content after power-up is unknown until written.
 
+fill_addr and fill_data are read only at an edge that transfers a beat,
+and may change in any other cycle. From release 1.2 the block loads its
+fill data registers only at such edges, which lowers its power (see the
+specification, section 4.2). Releases 1.1 and 1.2 behave the same at every
+port and register.
+
 2.2 AXI4-Lite slave
 -------------------
 

@@ -183,6 +183,21 @@ unknown after a cycle without chip enable, so the bank output register,
 which holds the 128 data bits, a valid bit and the lane tag, loads only
 in the cycle after a read. Its clock gate is enabled by that condition.
 
+From release 1.2 the fill port's three data stages load only in a cycle
+that brings them a beat. The fill source may change fill_data in any
+cycle, valid or not, and a stage that loaded every cycle would toggle 256
+flops and the write-data trunk for nothing in three cycles of four. The
+input register loads while fill_valid is 1, the transport register while
+any pair write of the input stage is set, and the write-data registers
+while any pair write of the transport stage is set. The enables are the
+pair-write registers themselves, which have no reset, so a beat taken
+just before a core reset still carries its own data to its write. Data
+left in a stage that did not load is never written, since no pair write
+goes with it. The control registers (pair writes, the arbiter's copy, row
+and swap) load every cycle as before. Releases 1.0 and 1.1 load the data
+stages every cycle, and nothing at the ports or in the registers differs
+between the releases.
+
 The crossbar output register of a lane loads the one pair whose output is
 valid and tagged for that lane. At most one pair a cycle carries a given
 lane's tag, because each lane's queue issues at most one read a cycle. The
@@ -483,7 +498,11 @@ crosses a clock domain or ends on a synchronizer's first stage.
 Clock gates are integrated clock-gating cells, with scan_en on their test
 enable, and sit on the corner-turn tiles, the decoder block registers, the
 bank output registers and the crossbar output registers. Each macro's
-clock is gated by its chip enable.
+clock is gated by its chip enable. From release 1.2 the fill port's data
+stages are gated too (section 4.2), by twelve gates of 64 flops each, four
+a stage. The input stage's gates stand with the input register beside the
+west fill pins, since their enable, fill_valid, arrives 320 ps into the
+cycle and a gate samples it a gate delay ahead of its flops.
 
 7 Floorplan
 ===========
@@ -743,7 +762,30 @@ static IR drop                    2.0% top, 1.0% lane
 SLVT share                        at most 32% of cells
 read latency                      7 cycles, 6 planned
 sustained throughput              90% of peak a lane
+power, sustained workload         at most 80 mW, from release 1.2
 ================================  ===============================
 
 Cells are mapped to RVT first, and LVT and SLVT are used only where slack
 needs them.
+
+8.7 Power
+---------
+
+Power is measured on the sustained workload of the testbench, at the
+typical corner, with the activity of a simulation of the final netlist.
+Each lane counts at the power of its own layout, and each SRAM at what its
+model states. Release 1.0 draws 84.3 mW, of which 42.0 mW is in the four
+lanes, 19.5 mW in the 32 SRAMs (4.1 mW leakage) and 22.7 mW in the top's
+standard cells. Of the standard cells the fill port took 10.1 mW, more
+than the bank pairs, the crossbar and the clock tree together, because its
+768 data flops and the write-data trunk loaded in every cycle while the
+workload fills a beat in four cycles on average.
+
+Release 1.2 gates those stages (section 4.2) and must draw at most 80 mW
+on the same workload. The workload holds fill_valid in 43.5% of cycles,
+because it fills the slab at full rate before the lanes start, so the
+data stages still load in about 44% of cycles. The fill port is then
+expected near 4.8 mW and the top near 79 mW. Leakage of the top's
+standard cells is 0.3 mW, so their threshold voltages are left as they
+are.
+
