@@ -29,6 +29,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/ci.mk
 -include flow/eco.mk
+-include flow/lp.mk
 
 # ------------------------------------------------------------
 # Lint

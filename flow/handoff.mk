@@ -112,10 +112,10 @@ handoff_session = $(3) $(call layout_script,$(2)) > $(or $(4),$(HANDOFF_WORK))/$
   || { tail -30 $(or $(4),$(HANDOFF_WORK))/$(1).log; exit 1; }
 
 # The top's Liberty views of one mode, one corner a session, from the
-# mode's SDC without the driving cells:
-# $(call handoff_top_views,MODE,ODB,FOLDER,WORK)
+# mode's SDC without the driving cells, in constraints/ unless a folder
+# is given: $(call handoff_top_views,MODE,ODB,FOLDER,WORK[,SDC FOLDER])
 define handoff_top_views
-	grep -v set_driving_cell constraints/koto_crd.$(1).sdc > $(4)/koto_crd.$(1).views.sdc
+	grep -v set_driving_cell $(or $(5),constraints)/koto_crd.$(1).sdc > $(4)/koto_crd.$(1).views.sdc
 	grep -q create_clock $(4)/koto_crd.$(1).views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,views_koto_crd_$(1)_$$corner,flow/common/abstract.tcl,\
@@ -125,8 +125,8 @@ define handoff_top_views
 	done
 endef
 
-# Release 1.0's files, then release 1.1's
-handoff: handoff-1.0 handoff-1.1
+# Release 1.0's files, then release 1.1's and release 1.2's
+handoff: handoff-1.0 handoff-1.1 handoff-1.2
 
 handoff-1.0: override NUM_CORES = 4
 handoff-1.0: $(HANDOFF_WORK)/sdc.done
@@ -249,13 +249,14 @@ view_session = KOTO_KIND=$(1) KOTO_CORNER=$(2) KOTO_OUT=$(6)/$(4) KOTO_NETLIST=$
   $(call layout_script,flow/common/view_check.tcl) > $(6)/$(4)/$(1)_$(2).log 2>&1 \
   || { tail -30 $(6)/$(4)/$(1)_$(2).log; exit 1; }
 
-# $(call view_check,HAND-OFF FOLDER,CHECK FOLDER)
+# $(call view_check,HAND-OFF FOLDER,CHECK FOLDER[,SDC FOLDER]), with the
+# top's constraints in constraints/ unless a folder is given
 define view_check
 	@rm -rf $(2) && mkdir -p $(addprefix $(2)/,$(HANDOFF_MODES))
 	$(PYTHON) scripts/view_wrapper.py --netlist $(1)/koto_crd.v --module koto_crd \
 	  --wrapper koto_crd_view_check --out $(2)/koto_crd_view_check.v
 	for mode in $(HANDOFF_MODES); do \
-	  grep -v -e "get_pins u_lane" -e "get_pins {u_lane" constraints/koto_crd.$$mode.sdc > $(2)/koto_crd.$$mode.view_check.sdc; \
+	  grep -v -e "get_pins u_lane" -e "get_pins {u_lane" $(or $(3),constraints)/koto_crd.$$mode.sdc > $(2)/koto_crd.$$mode.view_check.sdc; \
 	done
 	$(foreach mode,$(HANDOFF_MODES),for corner in $(HANDOFF_CORNERS); do \
 	  $(call view_session,layout,$$corner,$(1)/koto_crd.v,$(mode),$(1),$(2)); \
