@@ -56,7 +56,7 @@ CI_CHECKS   := lock,design,bench,mutants,coverage
 LANE_PLACED := $(BUILD)/koto_lane/reports/place/koto_lane.def
 TOP_PLACED  := $(BUILD)/koto_crd/reports/place/koto_crd.def
 
-.PHONY: ci-lane-signoff ci-top-signoff ci-lane-early ci-top-early
+.PHONY: ci-lane-signoff ci-top-signoff ci-lane-early ci-top-early ci-eco-signoff ci-lp-signoff
 
 ci-lane-signoff:
 	signoff run signoff/koto_lane.toml --only $(CI_CHECKS) -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_lane
@@ -70,6 +70,9 @@ ci-lane-early: lane-place
 ci-eco-signoff: $(ECO)/source.done
 	signoff run signoff/koto_crd_eco.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_crd_eco
 
+ci-lp-signoff: $(LP)/source.done
+	signoff run signoff/koto_crd_lp.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_crd_lp
+
 ci-top-early: top-place
 	signoff run signoff/koto_crd.toml --early $(TOP_PLACED) -j $(NUM_CORES) --out $(CI_DIR)/early/koto_crd
 
@@ -81,7 +84,7 @@ ci-top-early: top-place
 # the gate on the flow's results. Lint and the sign-off subsets need no
 # layout, so they run beside the flow from the start.
 CI_STEPS   := lint ci-lane-signoff ci-top-signoff lane-views top-final ci-lane-early ci-top-early equiv flow-check \
-              ci-eco-signoff eco-final eco-flow-check
+              ci-eco-signoff eco-final eco-flow-check ci-lp-signoff lp-eco lp-flow-check
 CI_RESULTS := $(CI_DIR)/results
 
 # Cores of each step
@@ -100,6 +103,9 @@ CI_CORES_flow-check      := 2
 CI_CORES_ci-eco-signoff  := 3
 CI_CORES_eco-final       := $(NUM_CORES)
 CI_CORES_eco-flow-check  := 2
+CI_CORES_ci-lp-signoff   := 3
+CI_CORES_lp-eco          := $(NUM_CORES)
+CI_CORES_lp-flow-check   := 2
 
 # A job of a step: $(call ci_job,RESULT,TARGET,RESULTS NEEDED)
 # RESULT is the step's name, or STEP.place for the placement that a level's
@@ -161,6 +167,19 @@ $(CI_RESULTS)/eco-final: $(CI_RESULTS)/top-final
 
 $(CI_RESULTS)/eco-flow-check: $(CI_RESULTS)/eco-final
 	$(call ci_job,eco-flow-check,eco-flow-check,eco-final)
+
+# Release 1.2: its checks of the patched sources and the fill port bench
+# with its negative case need no layout. The new top takes its ports from
+# release 1.0's final top and goes through detailed routing and the setup
+# step on the routed layout.
+$(CI_RESULTS)/ci-lp-signoff:
+	$(call ci_job,ci-lp-signoff,ci-lp-signoff lp-fill-bench lp-fill-bench-negative,)
+
+$(CI_RESULTS)/lp-eco: $(CI_RESULTS)/top-final
+	$(call ci_job,lp-eco,lp-eco,top-final)
+
+$(CI_RESULTS)/lp-flow-check: $(CI_RESULTS)/lp-eco
+	$(call ci_job,lp-flow-check,lp-flow-check,lp-eco)
 
 # Every job starts as soon as its order allows. A step's line adds up the
 # times of its jobs, and a step with no result fails.

@@ -3,7 +3,7 @@
 # Release 1.2: gated fill port and a new top layout
 # ============================================================
 
-.PHONY: lp-source lp-bench lp-synth lp-floorplan lp-place lp-picture lp-cts lp-route lp-final lp-flow-check
+.PHONY: lp-source lp-bench lp-synth lp-floorplan lp-place lp-picture lp-cts lp-route lp-eco lp-final lp-flow-check
 
 LP         = $(BUILD)/koto_crd_lp
 LP_SRC     = $(LP)/src
@@ -218,23 +218,64 @@ $(LP)/route.done: $(LP)/route.sha
 	@touch $@
 
 # ------------------------------------------------------------
+# Setup repair on the routed top
+# ------------------------------------------------------------
+# The routed repair meets setup on its own working parasitics, which can
+# read a path some picoseconds better than the final extraction (the fill
+# address into the input stage's pair writes, -10 ps at SS in lp-final-2).
+# A scripted step sizes the cells on the paths within the margin on the
+# extracted layout, holds every other cell, and routes their nets again.
+# The finishing stages then run on its database in a flow variant of
+# their own. With nothing to size the router does not run again, and the
+# routed layout's DRC report stands for the step's.
+LP_ECO     = $(LP)/eco
+LP_ECO_RUN = $(LP)/orfs/results/asap7/koto_crd_lp/eco
+LP_FILL    = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LP_CONFIG) \
+               WORK_HOME=/tmp KOTO_ROOT=$(CURDIR) KOTO_BUILD=$(abspath $(LP)) print-FILL_CELLS 2>/dev/null | sed -n 's/^FILL_CELLS: //p')
+LP_DONT_USE = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LP_CONFIG) \
+               WORK_HOME=/tmp KOTO_ROOT=$(CURDIR) KOTO_BUILD=$(abspath $(LP)) print-DONT_USE_CELLS 2>/dev/null | sed -n 's/^DONT_USE_CELLS: //p')
+
+.PHONY: lp-eco
+
+lp-eco: $(LP)/eco.done
+
+$(LP)/eco.sha: $(LP)/route.done FORCE
+	@$(STAMP) $@ $(LP_RUN)/5_route.odb $(LP_SDC) flow/koto_crd_lp/eco_setup.tcl flow/common/libraries.tcl \
+	  $(LANE_VIEWS_TOP)/koto_lane_slow.lib 'text:$(LAYOUT_VERSION)'
+
+$(LP)/eco.done: $(LP)/eco.sha
+	@rm -rf $(LP_ECO) $(LP_ECO_RUN) && mkdir -p $(LP_ECO) $(LP_ECO_RUN)
+	test -n "$(LP_FILL)" && test -n "$(LP_DONT_USE)"
+	KOTO_START=$(LP_RUN)/5_route.odb KOTO_RESULT=$(LP_ECO)/eco.odb KOTO_OUT=$(LP_ECO) KOTO_SDC=$(LP_SDC) \
+	  KOTO_SETUP_MARGIN=5 KOTO_FILL_CELLS="$(LP_FILL)" DONT_USE_CELLS="$(LP_DONT_USE)" \
+	  KOTO_EXTRA_LIBS="$(LANE_VIEWS_TOP)/koto_lane_slow.lib $(RAM_LIB)" \
+	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	  $(call layout_script,flow/koto_crd_lp/eco_setup.tcl) > $(LP_ECO)/eco.log 2>&1 \
+	  || { tail -30 $(LP_ECO)/eco.log; exit 1; }
+	@grep -h "FLW-0972" $(LP_ECO)/eco.log
+	test -f $(LP_ECO)/eco_route_drc.rpt || cp $(LP)/orfs/reports/asap7/koto_crd_lp/base/5_route_drc.rpt $(LP_ECO)/eco_route_drc.rpt
+	cp $(LP_ECO)/eco.odb $(LP_ECO_RUN)/5_route.odb
+	cp $(LP_RUN)/5_route.sdc $(LP_ECO_RUN)/5_route.sdc
+	@touch $@
+
+# ------------------------------------------------------------
 # Final layout, GDS and netlist
 # ------------------------------------------------------------
 lp-final: $(LP)/final.done
 
-$(LP)/final.sha: $(LP)/route.done FORCE
-	@$(STAMP) $@ $(LP_RUN)/5_route.odb $(LANE_VIEWS_TOP)/koto_lane.gds flow/koto_crd/clock_report.tcl \
+$(LP)/final.sha: $(LP)/eco.done FORCE
+	@$(STAMP) $@ $(LP_ECO_RUN)/5_route.odb $(LANE_VIEWS_TOP)/koto_lane.gds flow/koto_crd/clock_report.tcl \
 	  scripts/check_floorplan.py 'text:$(LAYOUT_VERSION)'
 
 $(LP)/final.done: $(LP)/final.sha
-	$(call layout,koto_crd_lp,do-finish do-gds) > $(LP)/final.log 2>&1 || { tail -30 $(LP)/final.log; exit 1; }
+	$(call layout,koto_crd_lp,FLOW_VARIANT=eco do-finish do-gds) > $(LP)/final.log 2>&1 || { tail -30 $(LP)/final.log; exit 1; }
 	@rm -rf $(LP_FINAL) && mkdir -p $(LP_FINAL)
-	cp $(LP_RUN)/6_final.odb  $(LP_FINAL)/koto_crd.odb
-	cp $(LP_RUN)/6_final.def  $(LP_FINAL)/koto_crd.def
-	cp $(LP_RUN)/6_final.gds  $(LP_FINAL)/koto_crd.gds
-	cp $(LP_RUN)/6_final.v    $(LP_FINAL)/koto_crd.v
-	cp $(LP_RUN)/6_final.spef $(LP_FINAL)/koto_crd.spef
-	$(call lp_clocks,$(LP_RUN)/6_final.odb,$(LP_FINAL),KOTO_SPEF=$(LP_RUN)/6_final.spef)
+	cp $(LP_ECO_RUN)/6_final.odb  $(LP_FINAL)/koto_crd.odb
+	cp $(LP_ECO_RUN)/6_final.def  $(LP_FINAL)/koto_crd.def
+	cp $(LP_ECO_RUN)/6_final.gds  $(LP_FINAL)/koto_crd.gds
+	cp $(LP_ECO_RUN)/6_final.v    $(LP_FINAL)/koto_crd.v
+	cp $(LP_ECO_RUN)/6_final.spef $(LP_FINAL)/koto_crd.spef
+	$(call lp_clocks,$(LP_ECO_RUN)/6_final.odb,$(LP_FINAL),KOTO_SPEF=$(LP_ECO_RUN)/6_final.spef)
 	$(PYTHON) scripts/check_floorplan.py --level koto_crd --stage final --def $(LP_FINAL)/koto_crd.def \
 	  --config flow/koto_crd/config.mk --die $(LP)/floorplan/die.mk $(addprefix --lef ,$(CELL_LEFS) $(RAM_LEF) $(LANE_LEF))
 	@touch $@
@@ -242,14 +283,19 @@ $(LP)/final.done: $(LP)/final.sha
 # ------------------------------------------------------------
 # CI checks of the new layout
 # ------------------------------------------------------------
-# The levels' flow check on the last stage of the new top that stands
-# from the current inputs, with the release's own list of unconstrained
-# endpoints
+# The levels' flow check on the routed top after the setup step, with the
+# release's own list of unconstrained endpoints
 LP_FIGURES = $(FLOW_CHECKS)/koto_crd_lp/flow_checks
 
-lp-flow-check: $(LP_SDC)
-	@rm -f $(LP_FIGURES)/figures_*.tsv
-	$(call flow_figures,koto_crd_lp,$(LP_SDC),$(LANE_VIEWS_TOP)/koto_lane_CORNER.lib $(RAM_LIB))
+lp-flow-check: $(LP)/eco.done
+	@rm -rf $(LP_FIGURES) && mkdir -p $(LP_FIGURES)
+	for corner in slow fast; do \
+	  KOTO_ODB=$(LP_ECO_RUN)/5_route.odb KOTO_STAGE=route KOTO_SDC=$(LP_SDC) \
+	    KOTO_CORNER=$$corner KOTO_EXTRA_LIBS="$(LANE_VIEWS_TOP)/koto_lane_$$corner.lib $(RAM_LIB)" KOTO_OUT=$(LP_FIGURES) \
+	    KOTO_DRC_REPORT=$(LP_ECO)/eco_route_drc.rpt \
+	    $(call layout_script,flow/common/flow_checks.tcl) > $(LP_FIGURES)/$$corner.log 2>&1 \
+	    || { tail -20 $(LP_FIGURES)/$$corner.log; exit 1; }; \
+	done
 	$(PYTHON) scripts/check_flow.py --pending $(PENDING) --level koto_crd_lp $(LP_FIGURES)
 
 # ------------------------------------------------------------

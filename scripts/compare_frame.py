@@ -49,8 +49,10 @@ def read_frame(path):
                 if match and match.group(2) in MACROS:
                     frame["macros"][match.group(1)] = (match.group(2),) + match.group(3, 4, 5)
             elif section == "PINS":
-                # A port placed by hand is FIXED, one from the pin placer PLACED
-                frame["ports"].append(whole.replace("+ FIXED (", "+ PLACED ("))
+                # Ports by name and shape. A port placed by hand is FIXED, one from the
+                # pin placer PLACED, and the net behind it may be renamed.
+                port = re.sub(r"\+ NET \S+ ", "", whole)
+                frame["ports"].append(port.replace("+ FIXED (", "+ PLACED ("))
             else:
                 frame["supply"].append(whole)
     if frame["die"] is None:
