@@ -182,7 +182,8 @@ the requirements and the plan. Its findings are given in the rows they
 concern. L11 to L14 follow from the review of the landed design at the
 close of the layout work. E1 to E3 are the hazards of the ECO of release
 1.1 (STATUS.ERROR and ID version 2), each worked through against the case
-given.
+given. R12 to R15 are the hazards of release 1.2, the clock-gated data
+stages of the fill port on a new layout of the top.
 
 .. list-table::
    :header-rows: 1
@@ -384,3 +385,47 @@ given.
        cells alone in both modes at SS and FF.
      - The ECO's sign-off: slack in both modes at SS, TT and FF, equiv
        and frozen (eco-signoff-1)
+   * - R12
+     - A separate beat-in-flight enable pipeline with a reset of its own
+       loses a beat taken in the cycle before a core reset. Its pair
+       write, which has no reset, still happens, with the previous beat's
+       data.
+     - high
+     - The enables are the pair-write registers themselves (specification,
+       section 4.2). A pipeline cleared by the port's synchronous reset
+       copy would not show the fault, since that copy reaches the fill
+       path no earlier than the second edge after the reset, when the last
+       data stage has already loaded. One cleared by the asynchronous copy
+       does, for a reset one or two cycles after the beat.
+     - The fill port bench (tb/unit/koto_fill_port_tb.sv), core_rst_n in
+       each of the three cycles after an accepted beat with blocks 2f and
+       2f+1 read back, passing on 1.1 and 1.2 and failing on the
+       asynchronous variant (make lp-fill-bench-negative). The locked
+       bench's reset_core and refill runs on 1.2's RTL and on its
+       synthesized and routed netlists (gate simulation of lp-signoff-3)
+   * - R13
+     - The workload holds fill_valid in 43.5% of cycles, so the data
+       stages still load in about 44% of cycles and the saving is about
+       half the fill port's power, not three quarters.
+     - medium
+     - The goal is at most 80 mW, against 84.3 mW for 1.0 and an
+       expected 79 mW (specification, section 8.7).
+     - The power by part of lp-signoff-3 against top-signoff-5
+       (make lp-power-split)
+   * - R14
+     - The input register's gates take fill_valid 320 ps into the cycle,
+       and a gate samples its enable a gate delay ahead of its flops, so
+       about 290 ps remain for the port, the wire and setup.
+     - medium
+     - The four input gates join the fill fence beside the west fill pins
+       (flow/koto_crd_lp/regions.tcl).
+     - The fill gate report at placement and on the final layout at SS
+       (make lp-fill-report) and the slack check of lp-signoff-3
+   * - R15
+     - The top is laid out anew, so its eight chains are stitched in a new
+       order, and a pattern or chain table of 1.1 does not fit it.
+     - low
+     - The chains are stitched again from the new placement, and the
+       shift simulation traces them from the final netlist.
+     - The scan shift simulation through all 40 chains on 1.2's final
+       netlist (make lp-scan-shift in lp-signoff-3)

@@ -11,11 +11,10 @@ FLAT_TOP  = $(BUILD)/koto_crd/final
 PENDING  ?= tb/pending
 
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
-FLAT_SDC_func  ?= constraints/koto_crd.func.sdc
-FLAT_SDC_shift ?= constraints/koto_crd.shift.sdc
+FLAT_SDC_DIR  ?= constraints
 FLAT_INPUTS   = $(FLAT_LANE)/koto_lane.v $(FLAT_LANE)/koto_lane.spef $(FLAT_LANE)/koto_lane_slow.lib \
                 $(FLAT_LANE)/koto_lane_fast.lib $(FLAT_TOP)/koto_crd.v $(FLAT_TOP)/koto_crd.spef \
-                $(FLAT_SDC_func) $(FLAT_SDC_shift) constraints/koto_crd.flat.sdc \
+                $(FLAT_SDC_DIR)/koto_crd.func.sdc $(FLAT_SDC_DIR)/koto_crd.shift.sdc constraints/koto_crd.flat.sdc \
                 flow/common/flat_timing.tcl flow/common/libraries.tcl
 
 # ------------------------------------------------------------
@@ -29,7 +28,7 @@ flat_session = rm -rf $(FLAT)/$(1)_$(2) && mkdir -p $(FLAT)/$(1)_$(2) && \
   KOTO_LANE_NETLIST=$(FLAT_LANE)/koto_lane.v KOTO_LANE_SPEF=$(FLAT_LANE)/koto_lane.spef \
   KOTO_LANE_VIEW=$(FLAT_LANE)/koto_lane_$(2).lib \
   KOTO_TOP_NETLIST=$(FLAT_TOP)/koto_crd.v KOTO_TOP_SPEF=$(FLAT_TOP)/koto_crd.spef \
-  KOTO_SDC=$(FLAT_SDC_$(1)) KOTO_FLAT_SDC=constraints/koto_crd.flat.sdc \
+  KOTO_SDC=$(FLAT_SDC_DIR)/koto_crd.$(1).sdc KOTO_FLAT_SDC=constraints/koto_crd.flat.sdc \
   $(call layout_script,flow/common/flat_timing.tcl) > $(FLAT)/$(1)_$(2).log 2>&1
 
 flat-timing: override NUM_CORES = 4

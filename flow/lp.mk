@@ -35,7 +35,11 @@ $(LP)/source.done: $(LP)/source.sha
 # Bench on the patched sources
 # ------------------------------------------------------------
 # The locked bench of release 1.1 on the new RTL
-LP_BENCH_RTL = $(subst $(ECO_SRC)/,$(LP_SRC)/,$(ECO_BENCH_RTL))
+LP_BENCH_RTL = $(LP_SRC)/rtl/common/koto_pkg.sv \
+               $(filter-out %/koto_pkg.sv,$(sort $(wildcard $(LP_SRC)/rtl/common/*.sv))) \
+               $(sort $(wildcard $(LP_SRC)/rtl/lane/*.sv)) \
+               $(sort $(wildcard $(LP_SRC)/rtl/top/*.sv)) \
+               sim/fakeram_256x64.v
 
 lp-bench: $(LP)/source.done
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(LP)/bench BENCH_RUNS="$(ECO_BENCH_RUNS)" \
@@ -225,8 +229,10 @@ $(LP)/route.done: $(LP)/route.sha
 # address into the input stage's pair writes, -10 ps at SS in lp-final-2).
 # A scripted step sizes the cells on the paths within the margin on the
 # extracted layout, holds every other cell, and routes their nets again.
-# The finishing stages then run on its database in a flow variant of
-# their own. With nothing to size the router does not run again, and the
+# The same step brings the SLVT share, which the new layout's repairs
+# raised to 35.1% (lp-final-3), back to 29% by swapping the cells with the
+# most slack to their LVT twins, which need no new routing. The finishing
+# stages then run on its database in a flow variant of their own. With nothing to size the router does not run again, and the
 # routed layout's DRC report stands for the step's.
 LP_ECO     = $(LP)/eco
 LP_ECO_RUN = $(LP)/orfs/results/asap7/koto_crd_lp/eco
@@ -247,12 +253,12 @@ $(LP)/eco.done: $(LP)/eco.sha
 	@rm -rf $(LP_ECO) $(LP_ECO_RUN) && mkdir -p $(LP_ECO) $(LP_ECO_RUN)
 	test -n "$(LP_FILL)" && test -n "$(LP_DONT_USE)"
 	KOTO_START=$(LP_RUN)/5_route.odb KOTO_RESULT=$(LP_ECO)/eco.odb KOTO_OUT=$(LP_ECO) KOTO_SDC=$(LP_SDC) \
-	  KOTO_SETUP_MARGIN=5 KOTO_FILL_CELLS="$(LP_FILL)" DONT_USE_CELLS="$(LP_DONT_USE)" \
+	  KOTO_SETUP_MARGIN=5 KOTO_SLVT_SHARE=0.29 KOTO_VT_KEEP=20 KOTO_FILL_CELLS="$(LP_FILL)" DONT_USE_CELLS="$(LP_DONT_USE)" \
 	  KOTO_EXTRA_LIBS="$(LANE_VIEWS_TOP)/koto_lane_slow.lib $(RAM_LIB)" \
 	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
 	  $(call layout_script,flow/koto_crd_lp/eco_setup.tcl) > $(LP_ECO)/eco.log 2>&1 \
 	  || { tail -30 $(LP_ECO)/eco.log; exit 1; }
-	@grep -h "FLW-0972" $(LP_ECO)/eco.log
+	@grep -h "FLW-0972\|FLW-0973" $(LP_ECO)/eco.log
 	test -f $(LP_ECO)/eco_route_drc.rpt || cp $(LP)/orfs/reports/asap7/koto_crd_lp/base/5_route_drc.rpt $(LP_ECO)/eco_route_drc.rpt
 	cp $(LP_ECO)/eco.odb $(LP_ECO_RUN)/5_route.odb
 	cp $(LP_RUN)/5_route.sdc $(LP_ECO_RUN)/5_route.sdc
@@ -333,11 +339,11 @@ signoff-lp: $(LP)/final.done $(LP)/source.done
 
 lp-flat-timing: $(LP_SDC) $(LP)/constraints/koto_crd.shift.sdc
 	$(MAKE) --no-print-directory flat-timing FLAT=$(LP_CHECKS)/flat FLAT_TOP=$(LP_FINAL) \
-	  FLAT_SDC_func=$(LP_SDC) FLAT_SDC_shift=$(LP)/constraints/koto_crd.shift.sdc
+	  FLAT_SDC_DIR=$(LP)/constraints
 
 lp-launch-window: $(LP_SDC) $(LP)/constraints/koto_crd.shift.sdc
 	$(MAKE) --no-print-directory launch-window WINDOW=$(LP_CHECKS)/launch_window FLAT_TOP=$(LP_FINAL) \
-	  FLAT_SDC_func=$(LP_SDC) FLAT_SDC_shift=$(LP)/constraints/koto_crd.shift.sdc
+	  FLAT_SDC_DIR=$(LP)/constraints
 
 lp-scan-shift:
 	$(MAKE) --no-print-directory scan-shift-top SCAN_DIR=$(LP_CHECKS)/scan SCAN_TOP_NETLIST=$(LP_FINAL)/koto_crd.v \

@@ -1,6 +1,6 @@
 # ============================================================
 # eco_setup.tcl
-# Setup repair at SS on the routed top by sizing
+# Sizing and SLVT share on the routed top at SS
 # ============================================================
 
 set out $::env(KOTO_OUT)
@@ -121,6 +121,77 @@ while {[extract_and_report round$rounds] < $margin && $rounds < 3} {
     break
   }
 }
+extract_and_report sized
+
+# ------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------
+# The new layout's repairs took SLVT for 35% of the top's cells, over the
+# 32% bar. SLVT cells off the clock network go to their LVT twin, the one
+# with the most slack first, until the share is down to the target. A
+# twin has the same footprint and pins, so nothing is placed or routed
+# again, and a swap that leaves its cell's outputs under the kept slack at
+# SS is undone. The slower cells only add to hold slack.
+proc output_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set logic_cells 0
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+  incr logic_cells
+  if {![string match *_ASAP7_75t_SL [$master getName]]} continue
+  lappend candidates $inst
+}
+set slvt_cells [llength $candidates]
+set target [expr {int(floor($::env(KOTO_SLVT_SHARE) * $logic_cells))}]
+
+set ranked {}
+foreach inst $candidates {
+  set name [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || [regexp {^(ICG|DFF|SDF)} $name]} continue
+  set on_clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+  }
+  set twin [[ord::get_db] findMaster [regsub {_SL$} $name _L]]
+  if {$on_clock || $twin eq "NULL" || [regexp {x1p|xp} [$twin getName]]} continue
+  lappend ranked [list [output_slack $inst] $inst $twin]
+}
+
+set swapped {}
+foreach entry [lsort -real -decreasing -index 0 $ranked] {
+  if {$slvt_cells <= $target} break
+  lassign $entry slack inst twin
+  if {$slack < $::env(KOTO_VT_KEEP)} break
+  set old [$inst getMaster]
+  $inst swapMaster $twin
+  if {[output_slack $inst] < $::env(KOTO_VT_KEEP)} {
+    $inst swapMaster $old
+    continue
+  }
+  incr slvt_cells -1
+  lappend swapped "[$inst getName] [$old getName] [$twin getName]"
+}
+utl::info FLW 973 [format "eco_setup: %d SLVT cells to LVT, SLVT share %.2f%% of %d cells (target %.0f%%)" \
+  [llength $swapped] [expr {100.0 * $slvt_cells / $logic_cells}] $logic_cells [expr {100 * $::env(KOTO_SLVT_SHARE)}]]
+set file [open $out/cells_swapped.txt w]
+puts $file [join $swapped \n]
+close $file
+
 set final_slack [extract_and_report final]
 
 set file [open $out/cells_sized.txt w]

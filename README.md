@@ -69,7 +69,7 @@ a group at one corner.
 | Read latency without contention | 7 cycles | 6 cycles | | bench, +test=latency |
 | Sustained throughput, fill one beat in four | 90% of peak a lane | 98.7% (lowest lane) | | bench, +test=workload |
 | Static IR drop | 3% a rail (1.0% lane, 2.0% top) | 0.28% | 1.13% VDD, 1.05% VSS; summed 1.40% VDD and 1.32% VSS | lane-signoff-6, top-signoff-5, ir-sum |
-| Partition utilization | 72% at the start | 71.9% at the floorplan, 76.0% routed | | floorplan, partition-report |
+| Partition utilization | 72% at the start | 71.9% at the floorplan, 75.6% routed | | floorplan, partition-report |
 | Channels between partitions | 10 um at most | 5.0 um | | partition-report |
 | Outline | 8,177 um2 lane, 104,130 um2 top | 8,176.3 um2 | 104,128.8 um2 | lane-signoff-6, top-signoff-5 |
 | Cells | about 66,000 a lane, 30,000 top (estimates) | 36,790 synthesized, 39,784 placed | 14,651 synthesized, 38,104 placed | lane-signoff-6, top-signoff-5 |
@@ -178,7 +178,7 @@ command's lock, design, bench, mutant and coverage checks at both levels,
 the layout flow of both levels through detailed routing, the early
 sign-off checks on each placed layout, the equivalence proof of each
 level's routed netlist against the RTL, and the checks of the floorplan and
-of the flow's results against `signoff/pending`. It ends with a line that
+of the flow's results against the open items in `tb/pending`. It ends with a line that
 counts the steps that passed and failed. Release 1.1 adds the ECO's lock,
 design and bench checks, its stage and its flow check. `.ci/run` in a fresh
 clone with an empty HOME passed all 12 steps in 1,545 s at commit 21352f0,
@@ -230,13 +230,13 @@ reason from a report, a review or a failing test.
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/` the lane partition, `top/` the top level |
 | `sim/` | simulation model of the SRAM macro |
 | `model/` | Python reference model and the test-case generator |
-| `tb/` | top-level testbench, unit benches in `tb/unit/`, scan shift bench in `tb/scan/`, mutant patches in `tb/mutants/` |
+| `tb/` | top-level testbench, unit benches in `tb/unit/`, scan shift bench in `tb/scan/`, mutant patches in `tb/mutants/`, open items in `tb/pending` |
 | `tests/cases/` | generated stimulus and expected streams |
 | `constraints/` | SDC by level and mode |
 | `lint/` | lint waivers, each with its reason |
 | `flow/` | floorplan, power grid, scan, clock-tree, layout, flat-timing and hand-off scripts by level |
 | `tools/` | tool command lines, synthesis, routed-repair and shift-hold scripts, tool notes |
-| `signoff/` | sign-off configurations, limits and the pending list |
+| `signoff/` | sign-off configurations and limits |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | datasheet, interface, integration notes, design review |
 | `runs/` | table and records of the runs, sign-off figures |
