@@ -93,8 +93,10 @@ lp-fill-bench-negative: $(LP)/source.done lp/negative/fill_enable_reset.patch
 	$(call verilate,$(LP_FILL_NEGATIVE)/verilator,$(subst $(LP_SRC)/,$(LP_FILL_NEGATIVE)/,$(LP_BENCH_RTL)) $(BENCH_CELLS) $(LP_FILL_SOURCES))
 	$(call lp_fill_runs,$(LP_FILL_NEGATIVE))
 	@for cycle in 1 2; do \
-	  grep -q "^reset_cycle=$$cycle FAIL, BENCH ERROR.*reset in cycle $$cycle: block .* holds the previous beat's data" \
-	    $(LP_FILL_NEGATIVE)/runs.txt || { echo "reset in cycle $$cycle: not failed on the previous beat's data"; exit 1; }; \
+	  grep -q "^reset_cycle=$$cycle FAIL" $(LP_FILL_NEGATIVE)/runs.txt \
+	    && grep -m 1 "BENCH ERROR.*reset in cycle $$cycle: block .* holds the previous beat's data" \
+	         $(LP_FILL_NEGATIVE)/logs/reset_cycle_$$cycle.log \
+	    || { echo "reset in cycle $$cycle: not failed on the previous beat's data"; exit 1; }; \
 	done
 	@echo "lp-fill-bench-negative: the hazard fails the runs with a reset in cycles 1 and 2"
 
@@ -472,7 +474,7 @@ LP_NEGATIVE = $(LP_CHECKS)/negative
 
 lp-checks-negative:
 	@rm -rf $(LP_NEGATIVE) && mkdir -p $(LP_NEGATIVE)/power/power
-	sed -e '/^- u_lane0 koto_lane/,/;/s/( \([0-9]*\) \([0-9]*\) )/( 0 \2 )/' $(TOP_FINAL)/koto_crd.def > $(LP_NEGATIVE)/moved_lane.def
+	sed -e '/^ *- u_lane0 koto_lane/,/;/s/( \([0-9]*\) \([0-9]*\) )/( 0 \2 )/' $(TOP_FINAL)/koto_crd.def > $(LP_NEGATIVE)/moved_lane.def
 	$(call must_fail_lp,frame_moved_lane,MISS u_lane0 at,$(PYTHON) scripts/compare_frame.py --start $(TOP_FINAL)/koto_crd.def \
 	  --final $(LP_NEGATIVE)/moved_lane.def)
 	cp $(BUILD)/signoff/koto_crd_lp/report.json $(LP_NEGATIVE)/power/
