@@ -35,6 +35,24 @@ koto_crd_eco,setup_slack_ns,0.001903
 koto_crd_eco,synth_cells,15432
 koto_crd_eco,timed_endpoints,24330
 koto_crd_eco,wire_length_um,933031
+koto_crd_lp,bench_lane_throughput_pct,98.7
+koto_crd_lp,bench_read_latency_cycles,6
+koto_crd_lp,bench_workload_end_ns,2466
+koto_crd_lp,bench_workload_start_ns,995
+koto_crd_lp,cell_area_um2,5574.6
+koto_crd_lp,core_area_um2,102135
+koto_crd_lp,die_area_um2,104129
+koto_crd_lp,excepted_endpoints,2096
+koto_crd_lp,exceptions,21
+koto_crd_lp,hold_slack_ns,0.002138
+koto_crd_lp,max_delays_ns,0.3
+koto_crd_lp,multicycles,-1
+koto_crd_lp,period_ns,0.70922
+koto_crd_lp,power_mw,78.8892
+koto_crd_lp,setup_slack_ns,0.002002
+koto_crd_lp,synth_cells,14554
+koto_crd_lp,timed_endpoints,24354
+koto_crd_lp,wire_length_um,933364
 koto_lane,bench_lane_throughput_pct,98.7
 koto_lane,bench_read_latency_cycles,6
 koto_lane,bench_workload_end_ns,2466
