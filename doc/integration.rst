@@ -279,8 +279,9 @@ laneN_fwd_clk from the core_clk pin          at most 530.4 ps SS             fla
 static IR drop, top grid                     1.13% VDD, 1.05% VSS            top-signoff-5
 static IR drop, lane grid                    0.27% VDD, 0.28% VSS            lane-signoff-6
 static IR drop, summed                       1.40% VDD, 1.32% VSS            ir-sum on the two runs above
-power on the sustained workload              84.3 mW, 61.6 mW of it SRAM     top-signoff-5
-                                             (estimate)
+power on the sustained workload              84.3 mW: lanes 42.0 mW,         top-signoff-5, split by
+                                             SRAMs 19.5 mW (estimate),       scripts/power_split.py
+                                             top's standard cells 22.7 mW
 die                                          273.132 x 381.24 um             top-final-22
 ===========================================  ==============================  ====================================
 
@@ -320,6 +321,17 @@ build/handoff-1.1, with a manifest of its own. The top's files come from
 the ECO's final database, and the lane's are copies of release 1.0's,
 which the manifest confirms against build/handoff. ``make view-check-1.1``
 compares the 1.1 top's views with its layout as section 12 describes.
+
+Release 1.2 lays the top out anew, with the fill port's data stages
+clock-gated, inside release 1.0's die and with its ports, pin shapes and
+pin order, lane and SRAM places and power grid. Its lanes are release
+1.0's. ``make handoff`` writes its set into build/handoff-1.2 with a
+manifest of its own, the top's files from the new final database and its
+functional views from release 1.2's constraints, in which the reset ports
+are timed against the clocks of their synchronizers. ``make
+view-check-1.2`` compares its views with its layout. Nothing at the ports
+changes for the SoC, and the figures of release 1.2 that differ from
+those of section 10 are given in the README's table of releases.
 
 The views carry the caveats listed below.
 

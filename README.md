@@ -18,31 +18,39 @@ along the east edge with the strip of port buffers beside them, the SRAM
 field of four columns of eight macros facing two pin channels, and the
 crossbar column between the field and the lanes.
 
-**Status: signed off, releases 1.0 and 1.1.** Release 1.1 adds ERROR to
-STATUS, a bit a lane that reads 1 while that lane's MALFORMED count is not
-0, so that one read tells firmware whether any lane has decoded a
-malformed block, and reads 2 in ID's version field (interface, sections 3
-and 3.1). The lanes do not change. It is an ECO on release 1.0's routed
-top: `eco/rtl.patch` and `eco/tb.patch` are applied to a copy of the
-sources, the patched top is synthesized, and the six read data registers'
-cones that changed are copied into 1.0's final database, with 141 cells
-added, 37 swept, no released cell moved and 329 nets routed again (runs
-document, section 2.20). Release 1.0's RTL, flow scripts and locked limits
-are unchanged, and `make signoff` still rebuilds and signs it off.
+**Status: signed off, releases 1.0, 1.1 and 1.2.** Release 1.2 lowers
+the top's power on the sustained workload from 84.3 mW to 78.9 mW, with
+nothing changed at the ports or in any register that firmware reads (ID
+keeps version 2). The fill port's three data stages, 768 flops that loaded
+in every cycle while the workload fills a beat in four cycles on average,
+now load only when they hold a beat, through twelve clock gates enabled by
+fill_valid and by the pair-write registers (specification, sections 4.2
+and 8.7). `lp/rtl.patch` is applied after release 1.1's patches to a copy
+of the sources, and the top is laid out anew in release 1.0's frame: the
+same die, ports, pin shapes and order, lane and SRAM places and power
+grid, and release 1.0's lanes. Its constraints add a clock to each reset
+port, so the reset synchronizers' first stages are timed at their cause.
+A scripted step on the routed top sizes the cells on paths within 5 ps of
+setup and brings the SLVT share back to 29% (runs document, section
+2.23). Release 1.1 adds ERROR to STATUS, a bit a lane that reads 1 while
+that lane's MALFORMED count is not 0, and version 2 in ID (interface,
+sections 3 and 3.1), by an ECO on release 1.0's routed top (runs
+document, section 2.20). Release 1.0's and 1.1's RTL, flow scripts,
+constraints and locked limits are unchanged, and `make signoff` and
+`make eco-signoff` still rebuild and sign them off.
 
-From one clean checkout at commit cf1e6bb, `make signoff` gave SIGNOFF
+From one clean checkout at commit f868ff6, `make signoff` gave SIGNOFF
 PASS at `koto_lane` and `koto_crd` for release 1.0 with every own check
-passing (8 of 8 steps, 100 minutes on eight threads), on final DEFs equal
-to those of lane-final-7 and top-final-22 byte for byte. `make
-eco-signoff` then rebuilt the ECO on that database and gave SIGNOFF PASS
-for the ECO'd top (run eco-signoff-1, configuration
-`signoff/koto_crd_eco.toml`, which includes the top's locked limits), with
-every own check passing on it, and the release run on the ECO
-configuration passed (eco-release-1). Release 1.0 is commit 857a7e1 and
-release 1.1 is commit cf1e6bb; the commits after it add documents,
-records and the CI package list only. The release runs of 1.0 (lane-
-release-1 and top-release-1) are recorded in the runs document, section
-2.19.
+passing (8 of 8 steps, 46 minutes on eight threads). `make eco-signoff`
+gave SIGNOFF PASS for release 1.1 (`koto_crd_eco`, 7 of 7 steps), and
+`make lp-signoff` gave SIGNOFF PASS for release 1.2 (run lp-signoff-3,
+configuration `signoff/koto_crd_lp.toml`, which includes the top's locked
+limits and a goal of at most 80 mW) with all 12 steps passing, the own
+checks on the new top among them. The release run on `koto_crd_lp`
+passed (lp-release-1). Release 1.0 is commit 857a7e1, release 1.1 is
+commit cf1e6bb and release 1.2 is commit f868ff6; the commits after it
+mend two negative-case targets and add documents and records (runs
+document, section 2.25).
 
 ## Targets
 
@@ -93,6 +101,37 @@ is the sign-off command's worst in each mode and corner.
 | SLVT share, whole design | 8.48% | 8.51% |
 | ECO size: cells added, removed, moved; nets rerouted | | 141, 37, 0; 329 (goals 150, 0, 400) |
 
+Release 1.2 against release 1.1 is listed below, from the sign-off runs
+eco-signoff-2 and lp-signoff-3 and the own checks of `make eco-signoff`
+and `make lp-signoff` in one clean checkout at commit f868ff6. Power is
+split by part from each sign-off's instance table by
+`scripts/power_split.py`, with each lane at its own run's 10.5 mW.
+
+| Figure | 1.1 | 1.2 |
+|---|---|---|
+| Setup, func SS and FF | +1.9, +14.9 ps | +2.0, +15.0 ps |
+| Hold, func SS and FF | +2.1, +5.0 ps | +2.1, +5.8 ps |
+| Setup, shift SS and FF | +515.8, +462.5 ps | +526.5, +456.9 ps |
+| Hold, shift SS and FF | +28.3, +5.0 ps | +35.1, +5.8 ps |
+| Flat setup and hold, func SS; hold func FF | +9.3, +12.5; +8.3 ps | +9.3, +12.5; +7.0 ps |
+| Window margin through the lanes' views, SS | +0.8 to +1.2 ps | +0.9 to +1.2 ps |
+| Window margin flat, SS and FF | +12.3, +18.1 ps | +12.4, +18.2 ps |
+| core_clk skew in the top, flat, SS and FF | 56.3, 27.1 ps | 43.5, 28.9 ps |
+| Insertion, flops and fwd_clk at SS (limit 640 ps) | 457.0, 530.4 ps | 460.1, 527.8 ps |
+| Synthesized and placed cells, cell area | 15,432, 38,208, 5,521.3 um2 | 14,554, 38,226, 5,574.6 um2 |
+| SLVT share, top and whole design | 29.23%, 8.51% | 29.00%, 8.46% |
+| Static IR drop, top VDD; summed VDD and VSS | 1.133%; 1.398%, 1.324% | 1.305%; 1.570%, 1.514% |
+| Power on the workload, whole top | 84.3 mW | 78.9 mW (goal 80 mW) |
+| of it: lanes, SRAMs | 42.0, 19.5 mW | 42.0, 19.5 mW |
+| of it: top's standard cells | 22.7 mW | 17.3 mW |
+| of it: fill port, bank pairs, crossbar | 10.1, 2.7, 2.2 mW | 4.6, 2.7, 2.3 mW |
+| of it: clock buffers, hold buffers, other buffers | 3.2, 0.9, 2.2 mW | 3.4, 0.9, 1.8 mW |
+
+The 1.1 column's power split is that of release 1.0's top (top-signoff-5),
+since the ECO changed six read data cones and the totals agree to 0.1 mW.
+The summed IR drop of 1.2 rises with the new placement of the same grid
+and stays under its 3% limit.
+
 Each lane's launch window, flat across both levels and through the
 lanes' views, is written by `make launch-window` into
 build/launch_window, and by `make eco-signoff` for release 1.1 into
@@ -122,8 +161,10 @@ lanes' timing views as the top's sign-off times the stream.
 
 <!-- end of launch window table -->
 
-Power on the sustained workload is 10.5 mW a lane and 84.3 mW for
-the top with its lanes, 61.6 mW of it in the SRAMs, an estimate since the SRAM model is typical only. Coverage is 99.5% of lines and 99.4% of branches at the lane and 99.7% and 99.6% at the top, and the
+Power on the sustained workload is 10.5 mW a lane and, for the top with
+its lanes, 84.3 mW in release 1.0: 42.0 mW in the four lanes, 19.5 mW in
+the 32 SRAMs, an estimate since the SRAM model is typical only, and
+22.7 mW in the top's standard cells. Release 1.2 draws 78.9 mW. Coverage is 99.5% of lines and 99.4% of branches at the lane and 99.7% and 99.6% at the top, and the
 mutant checks catch 29 of 30 at each level, and 18 of 20 (lane) and 20 of 20 (top) in control logic.
 
 ## Open items and weaknesses
@@ -132,8 +173,8 @@ Nothing fails in either level's sign-off. The items below are open or
 weak, each recorded in the runs document.
 
 - The window through the lanes' views is met with 1.9 ps to spare at SS in
-  sign-off (0.8 ps in the flow's own extraction). Flat timing across both
-  levels leaves at least 12.3 ps a side.
+  sign-off (0.8 ps in the flow's own extraction, 0.9 ps in release 1.2).
+  Flat timing across both levels leaves at least 12.3 ps a side.
 - Mutants 8 and 90 (lane) and 26 (top) survive, each argued in its patch
   in `tb/mutants/`, and their proofs (`make mutant-proofs`) end undecided,
   which the target counts as a failure. Mutant 95 (lane) differs at the
@@ -146,10 +187,29 @@ weak, each recorded in the runs document.
   order and polarity, not their timing, which sign-off checks.
 - The flow's own timing check names every unconstrained endpoint in a
   list a level under `constraints/`, each group with its reason, and fails
-  on any other. The reset synchronizers' first stages stay on it: a clock
-  on the reset ports would time them at their cause, but it changes the
-  released layouts that the ECO of release 1.1 starts from (runs
-  document, section 2.21).
+  on any other. Releases 1.0 and 1.1 keep the reset synchronizers' first
+  stages on it, since a clock on the reset ports changes the released
+  layouts that the ECO of release 1.1 starts from (runs document, section
+  2.21). Release 1.2 times them at their cause, and its list
+  (`constraints/koto_crd_lp.unconstrained.toml`) no longer holds them.
+- Release 1.2's fill port bench (`tb/unit/koto_fill_port_tb.sv`) runs on
+  the RTL, in sign-off as an extra bench and in `make lp-fill-bench`, and
+  not on the netlists. The locked bench's reset_core and refill runs cover
+  the netlists in the gate simulation of lp-signoff-3. The bench fails on
+  enables cleared by the asynchronous core reset (`make
+  lp-fill-bench-negative`). An enable pipeline cleared by the port's
+  synchronous reset copy, the case that design review R12 names, cannot be
+  seen at the ports, because that copy reaches the fill path only after
+  the last data stage has loaded.
+- Sign-off's mutant draw on release 1.2 put one mutant in the fill port,
+  in its address hash (caught), and none in the new enables, which rest on
+  the fill port bench and the locked bench's fill and reset runs.
+- Release 1.2's routed repair read setup 11 ps better on its working
+  parasitics than the final extraction, and the new layout's repairs took
+  SLVT for 35.1% of the top's cells. A scripted step on the routed top
+  sizes the cells on the late paths and swaps SLVT cells with slack to LVT
+  (runs document, section 2.23). The summed IR drop of release 1.2 is
+  1.57% VDD against 1.40% in 1.0, with the same grid.
 - The SPEF of every corner comes from the platform's one set of
   extraction rules.
 - Release 1.1's error test reaches MALFORMED counts of 2^n for n up to 8,
@@ -180,9 +240,11 @@ sign-off checks on each placed layout, the equivalence proof of each
 level's routed netlist against the RTL, and the checks of the floorplan and
 of the flow's results against the open items in `tb/pending`. It ends with a line that
 counts the steps that passed and failed. Release 1.1 adds the ECO's lock,
-design and bench checks, its stage and its flow check. `.ci/run` in a fresh
-clone with an empty HOME passed all 12 steps in 1,545 s at commit 21352f0,
-run beside the sign-off runs of release 1.1.
+design and bench checks, its stage and its flow check. Release 1.2 adds its
+lock, design and bench checks with the fill port bench and its negative
+case, its top through detailed routing and the sizing step, and its flow
+check. `.ci/run` in a fresh clone with an empty HOME passed all 15 steps
+in 1,103 s at commit cd4e89e, run beside the sign-off runs of release 1.2.
 
 `make signoff` rebuilds every level, runs the whole sign-off of both (a
 level passes only on SIGNOFF PASS) and then the project's own checks:
@@ -190,23 +252,36 @@ level passes only on SIGNOFF PASS) and then the project's own checks:
 `launch-window` (each lane's window at SS and FF), `scan-shift` (the scan
 shift simulation through all 40 chains), `ir-sum`, `vt-share` and
 `partition-report`. `make signoff SIGNOFF_FLAGS=--record` also writes the
-figures into `runs/signoff.csv`. It took 100 minutes on eight threads
-from a clean checkout. Each own check has a negative target that feeds it a
+figures into `runs/signoff.csv`. It took 46 minutes on eight threads
+from a clean checkout at commit f868ff6. Each own check has a negative target that feeds it a
 bad input (`flat-timing-negative`, `launch-window-negative`,
 `scan-shift-negative`, `targets-negative`, `flow-check-negative`).
 
 `make eco-signoff` rebuilds release 1.1 after release 1.0's databases:
 the patched sources, the ECO on the routed top (`make eco-final`), the
-ECO's whole sign-off and the own checks on the ECO'd top. It took 56
-minutes after `make signoff`. `make eco-bench` runs the bench on the
+ECO's whole sign-off and the own checks on the ECO'd top. It took 33
+minutes after `make signoff`, beside `make lp-signoff`. `make eco-bench` runs the bench on the
 patched sources and `make eco-bench-negative` runs its error test on
 release 1.0's RTL, where it must fail.
 
+`make lp-signoff` rebuilds release 1.2 after release 1.0's top, whose
+ports it takes: the patched sources, the new top's layout (`make
+lp-final`), its whole sign-off and the own checks on it, which are flat
+timing with insertion and skew, the launch window, the scan shift through
+all 40 chains, the IR sum, the SLVT share, the partitions, release 1.0's
+frame (`scripts/compare_frame.py`), the fill gates' timing and the power
+by part (`scripts/power_split.py`). It took 39 minutes after `make
+signoff`, beside `make eco-signoff`. `make lp-bench` and `make
+lp-fill-bench` run the benches on the patched sources, and
+`lp-fill-bench-negative` and `lp-checks-negative` feed the release's
+checks bad inputs.
+
 `make handoff` writes the hand-off views of both levels into
 build/handoff (GDS, LEF, Liberty of both modes at SS, TT and FF, netlists,
-SPEF, the SDC of both modes and a manifest) and those of release 1.1 into
-build/handoff-1.1, and `make view-check` and `make view-check-1.1` compare
-the top's timing views with its own layout. Other targets: `make bench`, `make model`,
+SPEF, the SDC of both modes and a manifest), those of release 1.1 into
+build/handoff-1.1 and those of release 1.2 into build/handoff-1.2, and
+`make view-check`, `make view-check-1.1` and `make view-check-1.2`
+compare the top's timing views with its own layout. Other targets: `make bench`, `make model`,
 `make lint`, `make lane-final`, `make top-final`, `make equiv`,
 `make mutant-proofs`, `make picture`.
 
@@ -232,6 +307,8 @@ reason from a report, a review or a failing test.
 | `model/` | Python reference model and the test-case generator |
 | `tb/` | top-level testbench, unit benches in `tb/unit/`, scan shift bench in `tb/scan/`, mutant patches in `tb/mutants/`, open items in `tb/pending` |
 | `tests/cases/` | generated stimulus and expected streams |
+| `eco/` | release 1.1's patches to the RTL and the testbench |
+| `lp/` | release 1.2's patch to the RTL, and the bad variant that its fill port bench must fail on |
 | `constraints/` | SDC by level and mode |
 | `lint/` | lint waivers, each with its reason |
 | `flow/` | floorplan, power grid, scan, clock-tree, layout, flat-timing and hand-off scripts by level |
