@@ -30,6 +30,7 @@ include tools/tools.mk
 -include flow/ci.mk
 -include flow/eco.mk
 -include flow/lp.mk
+-include flow/spare.mk
 
 # ------------------------------------------------------------
 # Lint
@@ -56,7 +57,8 @@ CI_CHECKS   := lock,design,bench,mutants,coverage
 LANE_PLACED := $(BUILD)/koto_lane/reports/place/koto_lane.def
 TOP_PLACED  := $(BUILD)/koto_crd/reports/place/koto_crd.def
 
-.PHONY: ci-lane-signoff ci-top-signoff ci-lane-early ci-top-early ci-eco-signoff ci-lp-signoff
+.PHONY: ci-lane-signoff ci-top-signoff ci-lane-early ci-top-early ci-eco-signoff ci-lp-signoff ci-spare-signoff \
+        ci-spare-lane-early ci-spare-early
 
 ci-lane-signoff:
 	signoff run signoff/koto_lane.toml --only $(CI_CHECKS) -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_lane
@@ -76,6 +78,19 @@ ci-lp-signoff: $(LP)/source.done
 ci-top-early: top-place
 	signoff run signoff/koto_crd.toml --early $(TOP_PLACED) -j $(NUM_CORES) --out $(CI_DIR)/early/koto_crd
 
+# Release 1.3 at both levels
+ci-spare-signoff: $(SPARE)/source.done
+	signoff run signoff/koto_lane_spare.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_lane_spare
+	signoff run signoff/koto_crd_spare.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_crd_spare
+
+ci-spare-lane-early: spare-lane-place
+	signoff run signoff/koto_lane_spare.toml --early $(SPARE_LANE_REPORTS)/koto_lane.def -j $(NUM_CORES) \
+	  --out $(CI_DIR)/early/koto_lane_spare
+
+ci-spare-early: spare-place
+	signoff run signoff/koto_crd_spare.toml --early $(SPARE_REPORTS)/koto_crd.def -j $(NUM_CORES) \
+	  --out $(CI_DIR)/early/koto_crd_spare
+
 # ------------------------------------------------------------
 # CI: the steps side by side, and the last line counts them
 # ------------------------------------------------------------
@@ -84,7 +99,8 @@ ci-top-early: top-place
 # the gate on the flow's results. Lint and the sign-off subsets need no
 # layout, so they run beside the flow from the start.
 CI_STEPS   := lint ci-lane-signoff ci-top-signoff lane-views top-final ci-lane-early ci-top-early equiv flow-check \
-              ci-eco-signoff eco-final eco-flow-check ci-lp-signoff lp-eco lp-flow-check
+              ci-eco-signoff eco-final eco-flow-check ci-lp-signoff ci-spare-signoff spare-lane-views spare-final \
+              ci-spare-lane-early ci-spare-early spare-flow-check
 CI_RESULTS := $(CI_DIR)/results
 
 # Cores of each step
@@ -106,6 +122,12 @@ CI_CORES_eco-flow-check  := 2
 CI_CORES_ci-lp-signoff   := 3
 CI_CORES_lp-eco          := $(NUM_CORES)
 CI_CORES_lp-flow-check   := 2
+CI_CORES_ci-spare-signoff     := 3
+CI_CORES_spare-lane-views     := $(NUM_CORES)
+CI_CORES_spare-final          := $(NUM_CORES)
+CI_CORES_ci-spare-lane-early  := 2
+CI_CORES_ci-spare-early       := 2
+CI_CORES_spare-flow-check     := 2
 
 # A job of a step: $(call ci_job,RESULT,TARGET,RESULTS NEEDED)
 # RESULT is the step's name, or STEP.place for the placement that a level's
@@ -181,6 +203,40 @@ $(CI_RESULTS)/lp-eco: $(CI_RESULTS)/top-final
 $(CI_RESULTS)/lp-flow-check: $(CI_RESULTS)/lp-eco
 	$(call ci_job,lp-flow-check,lp-flow-check,lp-eco)
 
+# Release 1.3: its checks of the patched sources at both levels and the
+# spare path bench with its negative case need no layout. The lane starts
+# in release 1.0's lane frame once that lane is placed, and the top takes
+# the new lane's views and its ports from release 1.0's final top. Both
+# go through detailed routing and their final layouts, which the flow
+# checks and the spare reports read. Release 1.2's layout flow is left
+# out of CI, since 1.3 supersedes it and lays out the top in the same
+# way; its lock, design and bench checks stay.
+$(CI_RESULTS)/ci-spare-signoff:
+	$(call ci_job,ci-spare-signoff,ci-spare-signoff spare-unit-bench spare-unit-bench-negative,)
+
+$(CI_RESULTS)/spare-lane-views.place: $(CI_RESULTS)/lane-views.place
+	$(call ci_job,spare-lane-views.place,spare-lane-place,lane-views.place)
+
+$(CI_RESULTS)/spare-lane-views: $(CI_RESULTS)/spare-lane-views.place
+	$(call ci_job,spare-lane-views,spare-lane-views,spare-lane-views.place)
+
+$(CI_RESULTS)/ci-spare-lane-early: $(CI_RESULTS)/spare-lane-views.place
+	$(call ci_job,ci-spare-lane-early,ci-spare-lane-early,spare-lane-views.place)
+
+$(CI_RESULTS)/spare-final.place: $(CI_RESULTS)/spare-lane-views $(CI_RESULTS)/top-final
+	$(call ci_job,spare-final.place,spare-place,spare-lane-views top-final)
+
+$(CI_RESULTS)/spare-final: $(CI_RESULTS)/spare-final.place
+	$(call ci_job,spare-final,spare-final,spare-final.place)
+
+$(CI_RESULTS)/ci-spare-early: $(CI_RESULTS)/spare-final.place
+	$(call ci_job,ci-spare-early,ci-spare-early,spare-final.place)
+
+CI_SPARE_CHECKS = spare-lane-flow-check spare-flow-check spare-lane-report spare-top-report spare-report-negative
+
+$(CI_RESULTS)/spare-flow-check: $(CI_RESULTS)/spare-lane-views $(CI_RESULTS)/spare-final
+	$(call ci_job,spare-flow-check,$(CI_SPARE_CHECKS),spare-lane-views spare-final)
+
 # Every job starts as soon as its order allows. A step's line adds up the
 # times of its jobs, and a step with no result fails.
 ci:
@@ -250,13 +306,13 @@ signoff: lane-views top-final
 	test $$failed -eq 0
 
 # ------------------------------------------------------------
-# Layout pictures of the routed top and lane for the README
+# Layout pictures of the newest release for the README
 # ------------------------------------------------------------
-picture: top-final
-	KOTO_DEF=$(BUILD)/koto_crd/final/koto_crd.def KOTO_IMAGE=doc/koto_crd.png KOTO_RESOLUTION=0.8 \
-	  KOTO_EXTRA_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(BUILD)/koto_lane/final/koto_lane.lef" \
+picture: $(SPARE)/final.done
+	KOTO_DEF=$(SPARE_FINAL)/koto_crd.def KOTO_IMAGE=doc/koto_crd.png KOTO_RESOLUTION=0.8 \
+	  KOTO_EXTRA_LEFS="$(RAM_LEF) $(SPARE_LANE_LEF)" \
 	  $(call picture_script,flow/common/picture.tcl)
-	KOTO_DEF=$(BUILD)/koto_lane/final/koto_lane.def KOTO_IMAGE=doc/koto_lane.png KOTO_RESOLUTION=0.25 \
+	KOTO_DEF=$(SPARE_LANE_FINAL)/koto_lane.def KOTO_IMAGE=doc/koto_lane.png KOTO_RESOLUTION=0.25 \
 	  $(call picture_script,flow/common/picture.tcl)
 
 clean:

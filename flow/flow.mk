@@ -74,7 +74,7 @@ $(LANE)/place.sha: $(LANE)/floorplan.done FORCE
 LANE_VIEWS = $(LANE)/abstract
 
 define lane_views_sdc
-	grep -v -e set_driving_cell -e "set_case_analysis 0 \[get_ports scan_" $(SYNTH_SDC_koto_lane) \
+	grep -v -e set_driving_cell -e "set_case_analysis 0 \[get_ports scan_" $(or $(2),$(SYNTH_SDC_koto_lane)) \
 	  | sed -e 's/\[get_ports {core_clk tx_clk}\]/[get_ports core_clk]\ncreate_clock -name tx_clk -period 709.22 [get_ports tx_clk]/' \
 	        -e 's/-master_clock core_clk/-master_clock tx_clk/' \
 	  | cat - flow/koto_lane/views.sdc > $(1)/koto_lane.views.sdc

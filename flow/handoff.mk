@@ -125,8 +125,8 @@ define handoff_top_views
 	done
 endef
 
-# Release 1.0's files, then release 1.1's and release 1.2's
-handoff: handoff-1.0 handoff-1.1 handoff-1.2
+# Release 1.0's files, then those of releases 1.1, 1.2 and 1.3
+handoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3
 
 handoff-1.0: override NUM_CORES = 4
 handoff-1.0: $(HANDOFF_WORK)/sdc.done

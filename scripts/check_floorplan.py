@@ -22,7 +22,7 @@ TARGETS = {
         "supply_pins": "M6",
         "macros":      {},
         "pins": {
-            "west": ["req_*", "rd_*", "cfg_*", "stat_*", "rst_n", "core_clk", "scan_*"],
+            "west": ["req_*", "rd_*", "cfg_*", "stat_*", "rst_n", "core_clk", "scan_*", "spare_*"],
             "east": ["out_*", "fwd_clk", "credit*", "ret_clk", "ret_rst_n"],
             "south": ["tx_clk"],
         },
@@ -176,7 +176,9 @@ def chains(layout, count):
             reached.add(stops[0])
             length += 1
             net = pin_net.get((stops[0], "QN"))
-    left = sorted(name for name, master in masters.items() if master.startswith("SDF") and name not in reached)
+    # Spare flops stay out of the chains, and the spare report holds them
+    left = sorted(name for name, master in masters.items()
+                  if master.startswith("SDF") and name not in reached and not name.startswith("spare_"))
     return found, left
 
 

@@ -22,6 +22,7 @@ UNITS = [
     ("request queues and arbiter", r"(g_queue\\?\[\d+\\?\]\.u_queue|u_arbiter)/"),
     ("configuration", r"u_config/"),
     ("resets and clock muxes", r"(u_reset_control|u_\w+_clock_mux|u_\w+_clock_out)"),
+    ("spare cells", r"spare_"),
 ]
 
 

@@ -333,6 +333,10 @@ if {$mode eq "func"} {
   }
 
   foreach pin [all_registers -edge_triggered -clock_pins] {
+    # Spare flops have their clock pins tied low, and no clock
+    if {[llength [get_property $pin clocks]] == 0} {
+      continue
+    }
     set name   [get_full_name $pin]
     set clocks [get_name [get_property $pin clocks]]
     if {[regexp {^u_lane(\d)/(.*)$} $name -> lane inner]} {

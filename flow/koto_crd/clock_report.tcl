@@ -64,6 +64,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property $cell ref_name] in {fakeram_256x64 koto_lane}} {
     continue
   }
+  # Spare flops have their clock pins tied low, and no clock
+  if {[llength [get_property $pin clocks]] == 0} {
+    continue
+  }
   set clocks [get_name [get_property $pin clocks]]
   if {"core_clk" in $clocks} {
     lappend top_flops $pin

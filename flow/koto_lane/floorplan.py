@@ -43,6 +43,10 @@ EAST = [
     ("stream",        (0.10, 1.00), ["out_data[127:64]", "out_frame", "fwd_clk", "out_valid", "out_data[63:0]"]),
 ]
 
+# Spare pins of release 1.3 follow the last west pin, southward at the
+# least pitch, so that every other pin keeps its place
+SPARE_WEST = ["spare_control", "spare_status"]
+
 # tx_clk enters on the south edge beside the east corner, at the foot of the
 # launch column. The east edge lies on the top's die edge, so the top reaches
 # tx_clk only through the channel below the lane.
@@ -155,6 +159,15 @@ def west_pins(ports, height):
     return placed
 
 
+def spare_pins(ports, west):
+    bits = [bit for name in SPARE_WEST if any(port[3] == name for port in ports) for bit in expand(ports, name)]
+    last = min(y for _, y in west)
+    placed = [(bit, last - (index + 1) * PIN_PITCH_MIN) for index, bit in enumerate(bits)]
+    if placed and placed[-1][1] < PIN_PITCH_MIN:
+        raise SystemExit(f"floorplan.py: the spare pins reach {placed[-1][1]:.3f} um, below the die's corner")
+    return placed
+
+
 def east_pins(ports, height):
     placed = []
     span = height - 2 * CORNER_KEEP
@@ -173,6 +186,7 @@ def main():
     parser.add_argument("--top", default="koto_lane")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--frame", help="die.mk of an earlier release, whose die and core are kept")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -195,16 +209,29 @@ def main():
     core_height = math.ceil(area / UTILIZATION / core_width / ROW_HEIGHT) * ROW_HEIGHT
     margin_x, margin_y = MARGIN_SITES * SITE_WIDTH, MARGIN_ROWS * ROW_HEIGHT
     width, height = core_width + 2 * margin_x, core_height + 2 * margin_y
+    source = "from the synthesized netlist"
+
+    # A later release keeps the frame of the one it follows
+    if args.frame:
+        frame = dict(re.findall(r"export (\w+) *= *(.*)", Path(args.frame).read_text()))
+        die = [float(value) for value in frame["DIE_AREA"].split()]
+        core = [float(value) for value in frame["CORE_AREA"].split()]
+        width, height = die[2], die[3]
+        core_width, core_height = core[2] - core[0], core[3] - core[1]
+        margin_x, margin_y = core[0], core[1]
+        source = f"from the frame in {args.frame}"
 
     (out / "die.mk").write_text(
-        "# Written by floorplan.py from the synthesized netlist\n"
+        f"# Written by floorplan.py {source}\n"
         f"export DIE_AREA  = 0 0 {width:.3f} {height:.3f}\n"
         f"export CORE_AREA = {margin_x:.3f} {margin_y:.3f} {width - margin_x:.3f} {height - margin_y:.3f}\n")
 
     # Pins
     ports = modules[args.top]["ports"]
     lines = ["# Written by floorplan.py: lane pins by interface, west and east"]
-    for edge, x, placed in (("west", 0.0, west_pins(ports, height)), ("east", width, east_pins(ports, height))):
+    west = west_pins(ports, height)
+    west += spare_pins(ports, west)
+    for edge, x, placed in (("west", 0.0, west), ("east", width, east_pins(ports, height))):
         lines.append(f"\n# {edge} edge")
         for pin, y in placed:
             lines.append(f"place_pin -pin_name {{{pin}}} -layer {PIN_LAYER} -location {{{x:.3f} {y:.3f}}} "
@@ -216,6 +243,7 @@ def main():
                      f"-pin_size {{{SOUTH_SIZE[0]} {SOUTH_SIZE[1]}}} -force_to_die_boundary")
     named = {bit for _, names in WEST for name in names for bit in expand(ports, name)}
     named |= {bit for _, _, names in EAST for name in names for bit in expand(ports, name)}
+    named |= {bit for name in SPARE_WEST if any(port[3] == name for port in ports) for bit in expand(ports, name)}
     named |= set(SOUTH)
     every = {bit for _, msb, lsb, name in ports for bit in expand(ports, name)}
     if every - named:
