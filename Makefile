@@ -127,7 +127,7 @@ CI_CORES_spare-lane-views     := $(NUM_CORES)
 CI_CORES_spare-final          := $(NUM_CORES)
 CI_CORES_ci-spare-lane-early  := 2
 CI_CORES_ci-spare-early       := 2
-CI_CORES_spare-flow-check     := 2
+CI_CORES_spare-flow-check     := 4
 
 # A job of a step: $(call ci_job,RESULT,TARGET,RESULTS NEEDED)
 # RESULT is the step's name, or STEP.place for the placement that a level's
@@ -232,7 +232,7 @@ $(CI_RESULTS)/spare-final: $(CI_RESULTS)/spare-final.place
 $(CI_RESULTS)/ci-spare-early: $(CI_RESULTS)/spare-final.place
 	$(call ci_job,ci-spare-early,ci-spare-early,spare-final.place)
 
-CI_SPARE_CHECKS = spare-lane-flow-check spare-flow-check spare-lane-report spare-top-report spare-report-negative
+CI_SPARE_CHECKS = spare-lane-flow-check spare-flow-check spare-lane-report spare-top-report spare-report-negative spare-equiv
 
 $(CI_RESULTS)/spare-flow-check: $(CI_RESULTS)/spare-lane-views $(CI_RESULTS)/spare-final
 	$(call ci_job,spare-flow-check,$(CI_SPARE_CHECKS),spare-lane-views spare-final)

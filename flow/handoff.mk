@@ -33,10 +33,12 @@ launch-window: $(FLAT_INPUTS)
 	done
 	$(PYTHON) scripts/launch_window.py --reports $(WINDOW) --run "$(RUN_NAME)" --commit "$(RUN_COMMIT)" --out $(WINDOW)
 
-# The table goes into the README and the run table between their marker
-# lines.
+# The table goes into the runs document between its marker lines, in the
+# section of the newest release.
+WINDOW_TABLE_FILES ?= runs/runs.rst
+
 launch-window-table:
-	$(PYTHON) scripts/window_table.py --window $(WINDOW)/launch_window.json README.md runs/runs.rst
+	$(PYTHON) scripts/window_table.py --window $(WINDOW)/launch_window.json $(WINDOW_TABLE_FILES)
 
 # ------------------------------------------------------------
 # Negative cases of the launch window report

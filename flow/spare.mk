@@ -128,7 +128,8 @@ spare-lane-cts: $(SPARE_LANE)/cts.done
 
 $(SPARE_LANE)/cts.sha: $(SPARE_LANE)/place.done $(SPARE_LANE)/constraints/koto_lane.shift.sdc FORCE
 	@$(STAMP) $@ $(SPARE_LANE_RUN)/3_place.odb $(SPARE_LANE_SDC) constraints/koto_lane.shift.sdc flow/koto_lane/pre_cts.tcl \
-	  flow/koto_lane/post_cts.tcl flow/koto_lane/launch_group.tcl flow/koto_lane/port_buffers.tcl \
+	  flow/koto_lane/config.mk $(SPARE_LANE_CONFIG) \
+	  flow/koto_lane/post_cts.tcl flow/koto_lane_spare/post_cts.tcl flow/koto_lane/launch_group.tcl flow/koto_lane/port_buffers.tcl \
 	  flow/koto_lane/scan_clock.tcl flow/koto_lane/launch_window.tcl 'text:$(LAYOUT_VERSION)'
 
 $(SPARE_LANE)/cts.done: $(SPARE_LANE)/cts.sha
@@ -616,7 +617,9 @@ spare-report-negative:
 # ------------------------------------------------------------
 # Writes to SPARE reach each lane's spare control pins, SPARE reads 0,
 # and each reset alone does what the interface gives. The negative case
-# swaps lanes 2 and 3, and the bench must name them.
+# swaps lanes 2 and 3, and the bench must name them. The bench reads the
+# lanes' pins by their hierarchical names, which the sign-off's mutant
+# runs flatten away, so it runs here and not among sign-off's benches.
 SPARE_UNIT_TOP      = koto_spare_tb
 SPARE_UNIT_SOURCES  = tb/koto_bench_pkg.sv tb/unit/koto_spare_tb.sv
 SPARE_UNIT          = $(SPARE)/unit_bench

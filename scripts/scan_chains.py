@@ -444,6 +444,9 @@ class Tracer:
                         self.faults.append(f"{module.name}: chain {pin} of {name} is in no chain")
                 continue
             cell = self.cells[master]
+            # Spare flops stay out of the chains, and the spare report holds them
+            if cell.scan and name not in on_chain and name.startswith("spare_"):
+                continue
             if cell.scan and name not in on_chain:
                 missed.append(name)
             elif cell.scan and name in kept:

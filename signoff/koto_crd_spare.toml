@@ -97,6 +97,12 @@ to     = ["u_lane*.scan_in"]
 modes  = ["func"]
 reason = "scan inputs are read only while scan_en is 1, in the shift mode"
 
+[[crossing]]
+scheme = "static"
+from   = ["u_lane*.spare_status"]
+to     = ["u_config.read_data"]
+reason = "each lane ties its spare status pins low in release 1.3, so the read data register samples a constant"
+
 # ------------------------------------------------------------
 # Netlist structure
 # ------------------------------------------------------------
@@ -132,13 +138,3 @@ reason = "scan flops and chains are added after synthesis"
 top      = "koto_fill_port_tb"
 files    = ["tb/koto_bench_pkg.sv", "tb/koto_lane_receiver.sv", "tb/unit/koto_fill_port_tb.sv"]
 plusargs = ["+test=fill_reset +reset_cycle=1", "+test=fill_reset +reset_cycle=2", "+test=fill_reset +reset_cycle=3"]
-
-# ------------------------------------------------------------
-# Spare path bench
-# ------------------------------------------------------------
-# Writes to SPARE reach each lane's spare control pins, SPARE reads 0, and
-# each reset alone leaves the pins as the interface gives
-[[extra_bench]]
-top      = "koto_spare_tb"
-files    = ["tb/koto_bench_pkg.sv", "tb/unit/koto_spare_tb.sv"]
-plusargs = ["+test=spare"]

@@ -145,8 +145,27 @@ proc row_orient {y} {
   error "spare_cells: no row at $y"
 }
 
+# A cluster inside a placement fence joins the fence's group, since the
+# legalizer moves any other cell out of a fence (spare-top-1).
+proc fence_group {x y} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
 set index 0
 set placed 0
+set fenced 0
 set plan_clusters {}
 foreach {area box centre_x centre_y} $clusters {
   set cluster [format c%02d $index]
@@ -186,6 +205,14 @@ foreach {area box centre_x centre_y} $clusters {
     }
   }
   $tie_net setDoNotTouch 1
+  lassign $box x0 y0 x1 y1
+  set group [fence_group [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  if {$group ne ""} {
+    foreach inst $cells {
+      $group addInst $inst
+    }
+    incr fenced
+  }
   lappend plan_clusters [format {{"name": "%s", "area": "%s", "x": %.3f, "y": %.3f}} $cluster $area $centre_x $centre_y]
   incr index
 }
@@ -210,4 +237,4 @@ puts $plan "  \"clusters\": \[\n    [join $plan_clusters ",\n    "]\n  \],"
 puts $plan "  \"keepouts\": \[\n    [join $keepouts_json ",\n    "]\n  \]"
 puts $plan "}"
 close $plan
-utl::info FLW 960 "spare_cells: $index clusters, $placed cells"
+utl::info FLW 960 "spare_cells: $index clusters, $placed cells, $fenced clusters in fences"

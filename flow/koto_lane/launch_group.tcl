@@ -11,15 +11,20 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# A later layout may choose other cells for the inverters and the fwd_clk
+# path in ::launch_cells before this script runs.
+set cells [dict merge {invert INVx3_ASAP7_75t_SL forward_driver BUFx6f_ASAP7_75t_L
+                       forward_chain {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}} \
+                      [expr {[info exists ::launch_cells] ? $::launch_cells : {}}]]
 set launch_master [$db findMaster SDFHx4_ASAP7_75t_SL]
-set invert_master [$db findMaster INVx3_ASAP7_75t_SL]
+set invert_master [$db findMaster [dict get $cells invert]]
 set port_master   [$db findMaster BUFx6f_ASAP7_75t_SL]
 set scan_master   [$db findMaster BUFx2_ASAP7_75t_SL]
 
 # Delay chain in place of the launch register's clock-to-output and the
 # inverter behind it. Two stages centre the window at both corners: with
 # three, the window lay at -41.2 to +1.8 ps at SS and -26.7 to +2.8 ps at FF.
-set forward_chain {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set forward_chain [dict get $cells forward_chain]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -169,7 +174,7 @@ foreach trunk_load [$trunk_net getITerms] {
     place_beside $mux [$trunk_load getInst]
   }
 }
-[$block findInst u_transmit/u_forward/u_driver] swapMaster [$db findMaster BUFx6f_ASAP7_75t_L]
+[$block findInst u_transmit/u_forward/u_driver] swapMaster [$db findMaster [dict get $cells forward_driver]]
 
 # ------------------------------------------------------------
 # Kept from repair

@@ -29,3 +29,10 @@ export KOTO_FLOW_SDC := $(SDC_FILE)
 # legalization, so that every later stage treats them as placed cells.
 export POST_GLOBAL_PLACE_TCL = $(KOTO_ROOT)/flow/koto_lane_spare/post_global_place.tcl
 export KOTO_SPARE_PLAN       = $(KOTO_BUILD)/floorplan/spare_plan.json
+
+# ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+# The launch paths take the cells that centre the stream's window on this
+# layout before repair (post_cts.tcl).
+export POST_CTS_TCL = $(KOTO_ROOT)/flow/koto_lane_spare/post_cts.tcl
