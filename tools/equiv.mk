@@ -3,7 +3,7 @@
 # Equivalence of each level's layout netlist with its RTL
 # ============================================================
 
-.PHONY: equiv lane-equiv top-equiv equiv-negative
+.PHONY: equiv lane-equiv top-equiv equiv-negative spare-equiv spare-lane-equiv spare-top-equiv
 
 # The checker wants a real folder with no symbolic link on its path, and
 # build/ may be one, so the runs go to the folder that it resolves to.
@@ -52,11 +52,46 @@ EQUIV_CLOCKS_koto_crd  = core_clk, cfg_clk, lane0_ret_clk, lane1_ret_clk, lane2_
 EQUIV_RESETS_koto_crd  = core_rst_n: 0, cfg_rst_n: 0, lane0_ret_rst_n: 0, lane1_ret_rst_n: 0, \
                          lane2_ret_rst_n: 0, lane3_ret_rst_n: 0
 
+# Release 1.3's levels keep the module names, on the release's RTL and
+# its own lane view
+EQUIV_TOP_koto_lane_spare    = koto_lane
+EQUIV_ODB_koto_lane_spare   ?= $(call layout_results,koto_lane_spare)/6_final.odb
+EQUIV_STAGE_koto_lane_spare ?= $(BUILD)/koto_lane_spare/final.done
+EQUIV_FILES_koto_lane_spare  = $(SYNTH_FILES_koto_lane_spare)
+EQUIV_CLOCKS_koto_lane_spare = $(EQUIV_CLOCKS_koto_lane)
+EQUIV_RESETS_koto_lane_spare = $(EQUIV_RESETS_koto_lane)
+
+EQUIV_TOP_koto_crd_spare     = koto_crd
+EQUIV_ODB_koto_crd_spare    ?= $(BUILD)/koto_crd_spare/final/koto_crd.odb
+EQUIV_STAGE_koto_crd_spare  ?= $(BUILD)/koto_crd_spare/final.done
+EQUIV_FILES_koto_crd_spare   = $(SYNTH_FILES_koto_crd_spare)
+EQUIV_LIBS_koto_crd_spare    = $(RAM_LIB) $(BUILD)/koto_lane_spare/final/koto_lane_slow.lib
+EQUIV_BOXES_koto_crd_spare   = koto_lane
+EQUIV_CLOCKS_koto_crd_spare  = $(EQUIV_CLOCKS_koto_crd)
+EQUIV_RESETS_koto_crd_spare  = $(EQUIV_RESETS_koto_crd)
+
 lane-equiv: $(EQUIV_DIR)/koto_lane/equiv.done
 
 top-equiv: $(EQUIV_DIR)/koto_crd/equiv.done
 
 equiv: lane-equiv top-equiv
+
+spare-lane-equiv: $(EQUIV_DIR)/koto_lane_spare/equiv.done
+
+spare-top-equiv: $(EQUIV_DIR)/koto_crd_spare/equiv.done
+
+spare-equiv: spare-lane-equiv spare-top-equiv
+
+$(EQUIV_DIR)/koto_lane_spare/equiv.sha: $(EQUIV_STAGE_koto_lane_spare) FORCE
+	@$(STAMP) $@ $(EQUIV_FILES_koto_lane_spare) $(EQUIV_ODB_koto_lane_spare) $(BUILD)/koto_lane_spare/synth/koto_lane.v \
+	  $(EQUIV_SCRIPTS) 'text:$(EQUIV_VERSION)' 'text:$(SYNTH_VERSION)' 'text:$(EQUIV_THREADS) $(EQUIV_BUDGET)'
+
+$(EQUIV_DIR)/koto_crd_spare/equiv.sha: $(EQUIV_STAGE_koto_crd_spare) FORCE
+	@$(STAMP) $@ $(EQUIV_FILES_koto_crd_spare) $(EQUIV_LIBS_koto_crd_spare) $(EQUIV_ODB_koto_crd_spare) \
+	  $(BUILD)/koto_crd_spare/synth/koto_crd.v $(EQUIV_SCRIPTS) 'text:$(EQUIV_VERSION)' 'text:$(SYNTH_VERSION)' \
+	  'text:$(EQUIV_THREADS) $(EQUIV_BUDGET)'
+
+$(EQUIV_DIR)/koto_crd_spare/equiv.done: | $(EQUIV_DIR)/koto_lane_spare/equiv.done
 
 $(EQUIV_DIR)/koto_lane/equiv.sha: $(EQUIV_STAGE_koto_lane) FORCE
 	@$(STAMP) $@ $(EQUIV_FILES_koto_lane) $(EQUIV_ODB_koto_lane) $(BUILD)/koto_lane/synth/koto_lane.v \
@@ -82,17 +117,17 @@ $(EQUIV_DIR)/%/equiv.done: $(EQUIV_DIR)/%/equiv.sha
 	rm -rf $(EQUIV_DIR)/$*/inputs $(EQUIV_DIR)/$*/report.json
 	@mkdir -p $(EQUIV_DIR)/$*/inputs
 	@test "$$(realpath $(EQUIV_DIR)/$*)" = "$(EQUIV_DIR)/$*" || { echo "$(EQUIV_DIR) is not a real absolute folder"; exit 1; }
-	$(GATESYN) ref --top $* $(addprefix --lib ,$(EQUIV_LIBERTY) $(EQUIV_LIBS_$*)) \
+	$(GATESYN) ref --top $(or $(EQUIV_TOP_$*),$*) $(addprefix --lib ,$(EQUIV_LIBERTY) $(EQUIV_LIBS_$*)) \
 	  $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/$*/inputs/reference.findings -o $(EQUIV_DIR)/$*/inputs/reference.v \
 	  $(EQUIV_FILES_$*) > $(EQUIV_DIR)/$*/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/$*/reference.log; exit 1; }
 	KOTO_ODB=$(EQUIV_ODB_$*) KOTO_NETLIST=$(EQUIV_DIR)/$*/inputs/layout.v \
 	  $(call layout_script,flow/common/write_netlist.tcl) > $(EQUIV_DIR)/$*/netlist.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/$*/netlist.log; exit 1; }
-	$(PYTHON) tools/remove_outputs.py --top $* --port scan_out $(EQUIV_DIR)/$*/inputs/layout.v $(EQUIV_DIR)/$*/inputs/netlist.v
+	$(PYTHON) tools/remove_outputs.py --top $(or $(EQUIV_TOP_$*),$*) --port scan_out $(EQUIV_DIR)/$*/inputs/layout.v $(EQUIV_DIR)/$*/inputs/netlist.v
 	cp -r $(BUILD)/$*/synth/stages $(EQUIV_DIR)/$*/inputs/stages
 	$(if $(EQUIV_LIBS_$*),cp $(EQUIV_LIBS_$*) $(EQUIV_DIR)/$*/inputs)
-	sed -e 's|@TOP@|$*|' \
+	sed -e 's|@TOP@|$(or $(EQUIV_TOP_$*),$*)|' \
 	    -e "s|@LIBERTY@|$(call equiv_join,$(patsubst %,'%',$(EQUIV_LIBERTY) $(addprefix inputs/,$(notdir $(EQUIV_LIBS_$*)))))|" \
 	    -e 's|@CLOCKS@|$(EQUIV_CLOCKS_$*)|' -e 's|@RESETS@|$(EQUIV_RESETS_$*)|' \
 	    -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' \
