@@ -476,10 +476,12 @@ spare-frame:
 # Clusters, kinds, reach, ties and keep-outs of each level's final layout
 # against the plan that the insertion wrote
 spare-lane-report:
+	@mkdir -p $(SPARE_CHECKS)
 	$(PYTHON) scripts/spare_report.py --def $(SPARE_LANE_FINAL)/koto_lane.def --plan $(SPARE_LANE)/floorplan/spare_plan.json \
 	  $(addprefix --lef ,$(CELL_LEFS)) --json $(SPARE_CHECKS)/spare_lane.json
 
 spare-top-report:
+	@mkdir -p $(SPARE_CHECKS)
 	$(PYTHON) scripts/spare_report.py --def $(SPARE_FINAL)/koto_crd.def --plan $(SPARE)/floorplan/spare_plan.json \
 	  $(addprefix --lef ,$(CELL_LEFS) $(RAM_LEF) $(SPARE_LANE_LEF)) --json $(SPARE_CHECKS)/spare_top.json
 
