@@ -28,7 +28,12 @@ $(SPARE)/source.done: $(SPARE)/source.sha
 	done
 	@touch $@
 
-SPARE_BENCH_RTL = $(subst $(LP_SRC)/,$(SPARE_SRC)/,$(LP_BENCH_RTL))
+# Expanded in a recipe, once the copy exists
+SPARE_BENCH_RTL = $(SPARE_SRC)/rtl/common/koto_pkg.sv \
+                  $(filter-out %/koto_pkg.sv,$(sort $(wildcard $(SPARE_SRC)/rtl/common/*.sv))) \
+                  $(sort $(wildcard $(SPARE_SRC)/rtl/lane/*.sv)) \
+                  $(sort $(wildcard $(SPARE_SRC)/rtl/top/*.sv)) \
+                  sim/fakeram_256x64.v
 
 # ------------------------------------------------------------
 # Lane constraints
@@ -455,7 +460,7 @@ spare-scan-shift:
 
 spare-ir-sum:
 	$(MAKE) --no-print-directory ir-sum IR_LANE=$(BUILD)/signoff/koto_lane_spare IR_TOP=$(BUILD)/signoff/koto_crd_spare \
-	  IR_TOP_NAME=koto_crd_spare
+	  IR_TOP_NAME=koto_crd_spare IR_LANE_NAME=koto_lane_spare
 
 spare-vt-share:
 	$(MAKE) --no-print-directory vt-share FINAL_TOP=$(SPARE_FINAL)/koto_crd.def FINAL_LANE=$(SPARE_LANE_FINAL)/koto_lane.def \

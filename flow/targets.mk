@@ -8,6 +8,7 @@
 IR_LANE      ?= $(BUILD)/signoff/koto_lane
 IR_TOP       ?= $(BUILD)/signoff/koto_crd
 IR_TOP_NAME  ?= koto_crd
+IR_LANE_NAME ?= koto_lane
 FINAL_LANE    = $(BUILD)/koto_lane/final/koto_lane.def
 FINAL_TOP     = $(BUILD)/koto_crd/final/koto_crd.def
 TARGET_LEFS   = $(addprefix --lef ,$(CELL_LEFS) $(RAM_LEF) $(LANE_LEF))
@@ -17,7 +18,7 @@ TARGET_LEFS   = $(addprefix --lef ,$(CELL_LEFS) $(RAM_LEF) $(LANE_LEF))
 # ------------------------------------------------------------
 # These read what the layout and sign-off runs left and build nothing.
 ir-sum:
-	$(PYTHON) scripts/ir_sum.py --lane $(IR_LANE) --top $(IR_TOP) --top-name $(IR_TOP_NAME)
+	$(PYTHON) scripts/ir_sum.py --lane $(IR_LANE) --top $(IR_TOP) --top-name $(IR_TOP_NAME) --lane-name $(IR_LANE_NAME)
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py --top koto_crd=$(FINAL_TOP) --block koto_lane=$(FINAL_LANE) \

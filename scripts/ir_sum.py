@@ -114,8 +114,12 @@ def main():
     parser.add_argument("--top", required=True, help="output folder of the top's sign-off run")
     parser.add_argument("--top-name", default=SHARES["top"][0],
                         help="name of the top's sign-off configuration, koto_crd_eco for release 1.1")
+    parser.add_argument("--lane-name", default=SHARES["lane"][0],
+                        help="name of the lane's sign-off configuration, koto_lane_spare for release 1.3")
     args = parser.parse_args()
+    lane_cell = SHARES["lane"][0]
     SHARES["top"] = (args.top_name, SHARES["top"][1])
+    SHARES["lane"] = (args.lane_name, SHARES["lane"][1])
 
     misses = []
     try:
@@ -126,7 +130,7 @@ def main():
             levels[role] = (name, share, drops)
             print(f"{name}: {Path(folder) / 'report.json'}, ir check {status}")
 
-        lane_power = read_block_power(args.top, SHARES["lane"][0])
+        lane_power = read_block_power(args.top, lane_cell)
     except (Unreadable, OSError, ValueError) as error:
         print(f"ir_sum: FAIL ({error})")
         sys.exit(1)
