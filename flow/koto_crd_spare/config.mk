@@ -8,7 +8,11 @@
 # below.
 export KOTO_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export KOTO_BUILD ?= $(KOTO_ROOT)/build/koto_crd_spare
-export KOTO_LANE  ?= $(KOTO_ROOT)/build/koto_lane_spare/final
+
+# The release's lane and release 1.0's top lie beside this level in the
+# same build folder, wherever make puts it
+export KOTO_LANE      ?= $(abspath $(KOTO_BUILD)/../koto_lane_spare/final)
+export KOTO_FRAME_DEF ?= $(abspath $(KOTO_BUILD)/../koto_crd/final/koto_crd.def)
 
 include $(KOTO_ROOT)/flow/koto_crd_lp/config.mk
 
