@@ -183,7 +183,10 @@ concern. L11 to L14 follow from the review of the landed design at the
 close of the layout work. E1 to E3 are the hazards of the ECO of release
 1.1 (STATUS.ERROR and ID version 2), each worked through against the case
 given. R12 to R15 are the hazards of release 1.2, the clock-gated data
-stages of the fill port on a new layout of the top.
+stages of the fill port on a new layout of the top. R16 to R20 were found
+in the plan of release 1.3, spare cells at both levels and the spare
+register path on new layouts of the lane and the top, and the plan was
+fixed for each before the work began.
 
 .. list-table::
    :header-rows: 1
@@ -429,3 +432,70 @@ stages of the fill port on a new layout of the top.
        shift simulation traces them from the final netlist.
      - The scan shift simulation through all 40 chains on 1.2's final
        netlist (make lp-scan-shift in lp-signoff-3)
+   * - R16
+     - The commonest metal fix adds a bit that software sets or reads,
+       such as one that turns off a lane's burst restart after a ret
+       reset. Software reaches a lane only through the top's registers and
+       the lane's pins, and the plan froze the pins with no spare pin or
+       register bit, so no spare inside a lane could be controlled or
+       observed.
+     - high
+     - SPARE at 0x50 drives 16 control bits, four a lane, through two
+       core_clk registers at the top to new lane input pins, and reads 16
+       status bits from new lane output pins that are driven 0. SPARE
+       then reads 0 as every unused address did, and the locked register
+       test holds (specification, section 9.4).
+     - The locked bench on 1.3's RTL and in the gate simulation of
+       spare-lane-signoff-3 and spare-top-signoff-3, equivalence
+       at both levels, and the spare path bench
+       (tb/unit/koto_spare_tb.sv, make spare-unit-bench), in which each
+       lane's spare_control pins follow writes to SPARE
+   * - R17
+     - The window through the lanes' views holds with about 1 ps at SS.
+       Clusters kept out of the launch column take the nearest free place
+       beside it, where the tx_clk tree goes, and 1 ps more skew in the
+       launch group takes the margin.
+     - medium
+     - A keep-out band beside the launch column as wide as its tree, and
+       the window judged through the views at SS and FF after the tree,
+       before routing (specification, section 9.3).
+     - The launch window of 1.3, flat and through the views, beside
+       1.2's (make spare-signoff, spare-top-signoff-3). The band alone
+       did not hold it: the new lane's tree gave fwd_clk 2.2 ps more
+       latency and sign-off read -0.56 ps on the early side (spare-lane-2),
+       so the lane's launch cells were chosen again on its routed layout
+       (runs document, section 2.27)
+   * - R18
+     - Release 1.2 drew 78.9 mW against the 80 mW goal with the lanes at
+       their 1.0 layout. The plan counted the spares' leakage only, but
+       the four lanes are laid out anew, and a rise of 0.3 mW a lane
+       misses the goal.
+     - medium
+     - The new lane's power on the workload is read from its own sign-off
+       before the top's run, and the goal of at most 80 mW stands.
+     - The power by part of spare-top-signoff-3 against lp-signoff-3,
+       with each lane at spare-lane-signoff-3's figure: 77.9 mW against
+       78.9 mW, each lane 10.35 mW against 10.51 mW
+   * - R19
+     - On a 15 um grid the farthest point from a cluster is 15 um away, so
+       a 15 um reach holds only for clusters of no size standing exactly
+       on their grid points, and the legalizer spreads them.
+     - low
+     - The reach, from each logic cell to the nearest spare of each kind,
+       is 20 um in the lane and 45 um in the top (specification,
+       section 9.2).
+     - The spare report of both levels on spare-lane-6 and spare-top-5
+       (scripts/spare_report.py in make spare-signoff), farthest logic
+       cell 17.3 um in the lane and 44.6 um in the top, and make
+       spare-report-negative
+   * - R20
+     - A cluster holds 14 cells where the plan counted 13, and the shares
+       were not taken against the placed cells.
+     - low
+     - 36 clusters a lane (504 cells, 1.3% of 39,784) and about 40 in the
+       top (560 cells, 1.5% of 38,226), with utilization taken from the
+       cells' area (specification, section 9.2). The top came to 47
+       clusters (658 cells), since the east strip's port buffers needed a
+       column of their own to stay within the reach.
+     - The spare report and the partition report in make spare-signoff
+       (spare-lane-signoff-3 and spare-top-signoff-3)

@@ -21,8 +21,9 @@ and returns credits to each lane on a clock of its own.
 The block is a hard macro of 273.132 x 381.24 um in ASAP7, routed on M1 to
 M7, with the four lane partitions stacked along its east edge. The ports
 and registers are specified in the Koto-CRD interface, and the design,
-floorplan and budgets in the Koto-CRD datasheet. Koto-CRD is not signed
-off yet, and the items still open are listed in section 11.
+floorplan and budgets in the Koto-CRD datasheet. Releases 1.0 to 1.3 are
+signed off, release 1.3 being the tape-out base for changes in the metal
+layers (section 13), and the items still open are listed in section 11.
 
 2 Pins
 ======
@@ -58,6 +59,23 @@ the four credit bits, ret_rst_n and ret_clk lie at the north end. Every east por
 stands at the height of the lane pin that it serves, with one buffer of
 the same cell for every stream bit and fwd_clk of a lane, so the wires
 from the pins to the FFT cluster should be matched per lane.
+
+The lane partitions add eight pins of their own in release 1.3, which do
+not reach the die edge. They are listed below. They lie on M4 on the
+lane's west edge, south of its last pin, scan_out[0], at a 0.192 um
+pitch in the order listed, and the top wires lane N's to the SPARE
+register (Koto-CRD interface, section 3).
+
+==================  =========  =====  ==================================================
+Lane pin            Direction  Width  Meaning
+==================  =========  =====  ==================================================
+spare_control       in         4      SPARE bits [4N+3:4N] of lane N, from a core_clk
+                                      register at the top; read by nothing in the lane
+spare_status        out        4      to SPARE bits [4N+3:4N] on a read; driven 0 by tie
+                                      cells in the lane
+==================  =========  =====  ==================================================
+
+The top's ports, pins and pin order do not change in release 1.3.
 
 3 Clocks
 ========
@@ -259,31 +277,32 @@ block, for the SoC's grid and its wires.
 10 Measured figures
 ===================
 
-The figures that the SoC needs from the layouts are listed below, each
-with the run that made it. The runs are recorded in the Koto-CRD runs
-document, and this table is the one place in these notes where they are
-given. Timing is at SS (0.63 V, 100 C) with the 5% derate unless marked.
+The figures that the SoC needs from the layouts of release 1.3 are listed
+below, each with the run that made it. The runs are recorded in the
+Koto-CRD runs document, sections 2.27 and 2.28, where release 1.0's
+figures also stand. Timing is at SS (0.63 V, 100 C) with the 5% derate
+unless marked.
 
-===========================================  ==============================  ====================================
-Figure                                       Value                           Run
-===========================================  ==============================  ====================================
-register-to-register setup, flat             +9.3 ps                         flat timing on top-final-22
-register-to-register hold, flat              +12.5 ps SS, +8.3 ps FF         flat timing on top-final-22
-launch window at the pins, flat              -14.5 to +21.7 ps SS,           launch window on top-final-22
-                                             -8.9 to +13.0 ps FF
-launch window through the lanes' views       +1.9 ps late side, +2.1 ps      top-signoff-5
-                                             early side (margins) at SS
-shift-mode hold at FF                        +5.0 ps (+8.3 ps flat)          top-signoff-5, flat timing
-core_clk skew in the top                     56.3 ps SS, 27.1 ps FF          flat timing on top-final-22
-laneN_fwd_clk from the core_clk pin          at most 530.4 ps SS             flat timing on top-final-22
-static IR drop, top grid                     1.13% VDD, 1.05% VSS            top-signoff-5
-static IR drop, lane grid                    0.27% VDD, 0.28% VSS            lane-signoff-6
-static IR drop, summed                       1.40% VDD, 1.32% VSS            ir-sum on the two runs above
-power on the sustained workload              84.3 mW: lanes 42.0 mW,         top-signoff-5, split by
-                                             SRAMs 19.5 mW (estimate),       scripts/power_split.py
-                                             top's standard cells 22.7 mW
-die                                          273.132 x 381.24 um             top-final-22
-===========================================  ==============================  ====================================
+===========================================  ==================================  ====================================
+Figure                                       Value                               Run
+===========================================  ==================================  ====================================
+register-to-register setup, flat             +11.8 ps                            flat timing on spare-top-5
+register-to-register hold, flat              +10.9 ps SS, +8.0 ps FF             flat timing on spare-top-5
+launch window at the pins, flat              -16.1 to +22.2 ps SS, -9.1 to       launch window on spare-top-5
+                                             +14.6 ps FF
+launch window through the lanes' views       margins +0.29 to +0.57 ps early,    spare-top-signoff-3
+                                             +0.65 to +1.17 ps late at SS
+shift-mode hold at FF                        +9.1 ps (+6.4 ps flat)              spare-top-signoff-3, flat timing
+core_clk skew in the top                     45.7 ps SS, 44.3 ps FF              flat timing on spare-top-5
+laneN_fwd_clk from the core_clk pin          at most 531.7 ps SS                 flat timing on spare-top-5
+static IR drop, top grid                     0.797% VDD, 0.759% VSS              spare-top-signoff-3
+static IR drop, lane grid                    0.260% VDD, 0.325% VSS              spare-lane-signoff-3
+static IR drop, summed                       1.057% VDD, 1.084% VSS              IR sum on the two runs above
+power on the sustained workload              77.9 mW: lanes 41.4 mW, SRAMs 19.5  spare-top-signoff-3, split by
+                                             mW (estimate), top's standard       scripts/power_split.py
+                                             cells 16.9 mW
+die                                          273.132 x 381.24 um                 release 1.0's frame, frozen
+===========================================  ==================================  ====================================
 
 11 Views and open items
 =======================
@@ -331,7 +350,18 @@ functional views from release 1.2's constraints, in which the reset ports
 are timed against the clocks of their synchronizers. ``make
 view-check-1.2`` compares its views with its layout. Nothing at the ports
 changes for the SoC, and the figures of release 1.2 that differ from
-those of section 10 are given in the README's table of releases.
+those of section 10 are given in the Koto-CRD runs document, section 2.26.
+
+Release 1.3 lays out both levels anew in release 1.0's frames, with spare
+cells at both levels and the spare register path of section 13. ``make
+handoff-1.3`` writes its set with a manifest of its own, the views of both
+levels from the new final databases. The lane's LEF carries the eight
+spare pins. The top's die, ports, pin shapes and order and its M7 supply
+straps are those of release 1.0, so the SoC takes the new set of views
+while its floorplan, routing and supply connections stay as they are.
+``make view-check-1.3`` compares the top's views with its layout as
+section 12 describes. Release 1.3's figures are given in the README's
+table of targets, in section 10 and in the runs document, section 2.28.
 
 The views carry the caveats listed below.
 
@@ -427,3 +457,53 @@ The items listed below were not compared.
   and capacitance limits.
 - Parasitics other than the platform's one set of extraction rules, which
   serve all three corners.
+
+13 Metal-only changes
+=====================
+
+From release 1.3 a functional fix can be made in the metal and via
+layers alone, on the base layers of release 1.3. Such a change keeps the
+die, the ports, the pins of both levels and the power grid, so the SoC's
+floorplan, routing and supply connections need nothing new. The lane's
+spare pins are frozen from release 1.3 on, with the lane's other pins,
+so every later release of the lane keeps their names, places and order.
+
+Besides the cells already in use, which it may wire anew, a change can
+draw on the resources listed below. The clusters and their reach are
+derived in the Koto-CRD datasheet, section 9.2.
+
+==========================  =====================================  =========================================
+Resource                    Where                                  Use
+==========================  =====================================  =========================================
+spare cluster, 14 cells     36 in each lane, on a 15 um grid over  two inverters, a buffer, two NAND2, two
+                            its core; 47 in the top, on a 40 um    NOR2, an AOI22, an OAI22, an XOR2, an
+                            pitch along the west strip, the pin    XNOR2, two scan flops and a tie-low cell
+                            channels and the crossbar column,
+                            and seven in the east strip
+spare reach                 every logic cell                       a spare of each kind within 20 um in a
+                                                                   lane and 45 um in the top
+spare_control[3:0]          lane input pins, from SPARE            four bits a lane that software sets
+                            [4N+3:4N] through two core_clk
+                            registers at the top
+spare_status[3:0]           lane output pins, to SPARE             four bits a lane that software reads,
+                            [4N+3:4N]                              0 until a change drives them
+==========================  =====================================  =========================================
+
+Every input of a spare is tied to its cluster's tie-low cell, and every
+output is open. A change takes a spare's input off the tie net before it
+connects it. The spare flops are the scan flop that scan insertion uses,
+with the clock pin tied low and on no chain, so a flop put to use needs
+its clock connected to a clock net of its level, and a chain connection
+in metal if it is to be scanned. A change that adds clock load or logic
+must be timed again at both levels and through the top's views.
+
+A write to SPARE reaches the lanes' spare_control pins two core_clk cycles
+after the edge that raises s_axi_bvalid, and never more than four. The
+bits are cleared by cfg_rst_n and kept by a core or ret reset, and are
+unknown after power-up until the first cfg reset has reached the pins
+(Koto-CRD interface, sections 3 and 5.3). A change that drives
+spare_status makes its value readable in SPARE, where release 1.3 reads 0.
+The top's sign-off lists the spare status pins as a static crossing into
+the read data register, since they are tied low; a change that drives them
+from a lane register on core_clk makes them an ordinary timed path, and
+that entry goes.

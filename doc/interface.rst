@@ -221,6 +221,8 @@ Offset  Name              Access  Reset        Fields
 0x18    LANE0_ERRORS      RO      0x0000_0000  [15:0] MALFORMED
 0x1C    LANE0_PERF        RO      0x0000_0000  [15:0] BURSTS, [21:16] LATENCY_MAX
 0x20    LANE1_RANGE ...   ..      ..           as lane 0, and so on to 0x4C
+0x50    SPARE             RW      0x0000_0000  [15:0] SPARE_CONTROL when written, SPARE_STATUS
+                                               when read, lane N in [4N+3:4N]
 ======  ================  ======  ===========  ==================================================
 
 The fields are defined below.
@@ -248,11 +250,24 @@ The fields are defined below.
   the lane's request register to its data reaching the lane's input
   register, over all reads since the lane started, saturating at 63.
   Both are cleared when the lane starts.
+- SPARE_CONTROL holds four bits a lane for a later change in the metal
+  layers, lane N's in [4N+3:4N], which drive lane N's spare_control pins.
+  Byte strobes 0 and 1 write bits [7:0] and [15:8]. Nothing in the lanes
+  reads them in release 1.3.
+- SPARE_STATUS returns lane N's spare_status pins in [4N+3:4N]. Every lane
+  drives them 0 in release 1.3, so SPARE reads 0 whatever was written.
 
 GEOMETRY and LANEn_RANGE are sampled when a lane starts, so a write while
 the lane runs takes effect at its next start. LANEn_CREDITS is sampled
 when the credit count loads (section 5.3). A register write reaches the
 lanes three to five core_clk cycles after the edge that raises s_axi_bvalid.
+SPARE_CONTROL is not registered again in the lanes, so a write reaches the
+spare_control pins two core_clk cycles after that edge, and never more
+than four.
+
+SPARE is new in release 1.3. Releases 1.0 to 1.2 treat 0x50 as an unused
+address, which ignores writes and reads 0, so software sees no difference
+and ID keeps version 2.
 
 3.1 ERROR and the resets
 ------------------------
@@ -335,6 +350,8 @@ Two lanes read one bank pair at once                  Round-robin among the lane
 Two fill beats to one address                         The later beat wins.
 AXI write and read of one register                    The read sees the write only if its address was
                                                       accepted after the edge that raised s_axi_bvalid.
+AXI write and read of SPARE                           The read returns SPARE_STATUS, 0 in release 1.3,
+                                                      and never the control bits written.
 Configuration written while a lane runs               Takes effect at the lane's next start (section 3).
 ENABLE cleared and set again while the lane stops     The lane finishes stopping, then starts afresh.
 Credit count wraps from 15 to 0                       Counted as one step. At most 15 bursts are outstanding.
@@ -382,6 +399,15 @@ asserted after a core reset begins or overlaps its start, whichever of the
 two is released first. The minimum pulse widths of section 1 make the
 power-up resets overlap. After core and ret resets in any order, the lane's
 credit count loads at its first start.
+
+SPARE_CONTROL is cleared by cfg_rst_n with the other registers, and the 0
+reaches every lane's spare_control pins two core_clk cycles after the
+cfg_clk edge that clears the register, so the pins read 0 no later than
+8 core_clk cycles after cfg_rst_n is asserted. The core_clk copies that carry the
+bits to the lanes have no reset, so core_rst_n and laneN_ret_rst_n alone
+leave both SPARE_CONTROL and the pins as they were. Until the first cfg
+reset has reached them after power-up, the pins are unknown. A read of
+SPARE in the first cycle after any reset ends returns 0.
 
 5.4 Read timing
 ---------------

@@ -233,7 +233,9 @@ the output is unknown after a cycle without chip enable.
 The AXI4-Lite slave and the registers run on cfg_clk. Each register that a
 lane uses is copied into a core_clk register at the top and registered
 again at the lane's pin. cfg_clk is synchronous 2:1 with core_clk, so
-these are ordinary timed paths and need no synchronizer.
+these are ordinary timed paths and need no synchronizer. From release 1.3
+the SPARE register's control bits take the same two core_clk registers at
+the top, and nothing registers them again in the lane (section 9.4).
 
 5 Lane
 ======
@@ -256,7 +258,8 @@ koto_credit_rx          ret_clk capture of the Gray count, synchronizer, Gray to
 ======================  ====================================================================
 
 Every lane port except the clocks, scan and ret_rst_n is registered next to
-its pin.
+its pin. The spare pins of release 1.3 are the exception, since nothing in
+the lane reads spare_control and spare_status is tied low (section 9.4).
 
 5.2 Fetch
 ---------
@@ -550,7 +553,8 @@ lane stack in height and by the field and the port strip in width.
 Each lane's east edge carries out_*, fwd_clk, credit, ret_clk and
 ret_rst_n. tx_clk enters on the south edge, 3 um from the east corner at
 the foot of the launch column, through the channel below the lane. Its
-west edge carries req_*, rd_*, cfg_*, stat_*, rst_n, core_clk and scan_*.
+west edge carries req_*, rd_*, cfg_*, stat_*, rst_n, core_clk and scan_*,
+and from release 1.3 the spare pins south of them (section 9.1).
 The top's fill, AXI4-Lite, clock, reset and scan ports are on the west
 edge, and its east ports stand on the die edge opposite the lane pins they
 serve.
@@ -763,6 +767,7 @@ SLVT share                        at most 32% of cells
 read latency                      7 cycles, 6 planned
 sustained throughput              90% of peak a lane
 power, sustained workload         at most 80 mW, from release 1.2
+spare reach, each kind            20 um lane, 45 um top, from 1.3
 ================================  ===============================
 
 Cells are mapped to RVT first, and LVT and SLVT are used only where slack
@@ -789,3 +794,193 @@ expected near 4.8 mW and the top near 79 mW. Leakage of the top's
 standard cells is 0.3 mW, so their threshold voltages are left as they
 are.
 
+
+9 Release 1.3: spare cells and the spare path
+=============================================
+
+Releases 1.0 to 1.2 hold no spare cells, so any fix after tape-out would
+need new base layers at both levels. Release 1.3 is the tape-out base for
+changes in the metal and via layers alone. It takes release 1.2's RTL with
+one addition, a spare register path from the configuration registers into
+each lane and back (section 9.4), and lays out the lane and the top anew in
+release 1.0's frames with clusters of spare cells over every
+standard-cell area. ID keeps version 2, and the top's ports do not change.
+
+9.1 Frames
+----------
+
+Both levels keep release 1.0's outline, pins and pin order, so the top's
+die, ports, lane places, SRAM field and power grid are those of releases
+1.0 and 1.2, and the top is built on the new lane's views. The lane adds
+only its eight spare pins. They follow the last pin of the lane's west
+edge, scan_out[0], going south on M4 at the 0.192 um pin pitch, in the
+order spare_control[3] to [0], then spare_status[3] to [0]. The levels are
+signed off in the configurations listed below, each with its level's
+locked limits.
+
+=========  ===================================  ==============================================
+Level      Configuration                        Frozen against release 1.0's final layout
+=========  ===================================  ==============================================
+lane       signoff/koto_lane_spare.toml         pins, pin order and outline, the spare pins
+                                                excepted
+top        signoff/koto_crd_spare.toml          ports, pins, pin order and outline, with the
+                                                power goal of at most 80 mW from release 1.2
+=========  ===================================  ==============================================
+
+9.2 Spare clusters
+------------------
+
+Spares stand in clusters, each holding what a small fix usually needs and
+its own tie-low cell. The cells of a cluster are listed below. All are
+RVT, the main flavour of both levels.
+
+===========  ==================  =====  ===================================================
+Kind         Cell                Count  Note
+===========  ==================  =====  ===================================================
+inverter     INVx1, INVx4        2      one of a larger drive
+buffer       BUFx2               1
+NAND2        NAND2x1             2
+NOR2         NOR2x1              2
+AOI22        AOI22x1             1
+OAI22        OAI22x1             1
+XOR2         XOR2x1              1
+XNOR2        XNOR2x1             1
+scan flop    SDFHx1              2      the flop of the scan swap, so that a new register
+                                        can join a chain in metal
+tie-low      TIELOx1             1      drives every input of the cluster
+===========  ==================  =====  ===================================================
+
+A cluster holds 14 cells in two rows, the flops, the tie cell and the
+inverters in one and the gates in the other. From the kit's cell sizes it
+is 3.94 um wide and 0.54 um high and covers 1.97 um2.
+
+Clusters lie on a grid over each level's standard-cell area, fences
+included, one at the centre of each grid cell. On such a grid the farthest
+point from a cluster is one pitch away (Manhattan), and the legalizer and
+the keep-outs of section 9.3 move clusters by a few um, so the reach,
+from every logic cell to the nearest spare of each kind, is set 5 um above
+the pitch. The sizes of both levels are derived below. The shares are
+taken against the placed cells of release 1.0's lane (39,784) and release
+1.2's top (38,226), and the area against the lane's core (7,790 um2) and
+the top's cell area (5,574.6 um2).
+
+==============  ==================  ==================  ==============================================
+Item            Lane                Top                 Derivation
+==============  ==================  ==================  ==============================================
+pitch           15 um               40 um, 60 um in     the lane's logic is dense over its 88 um core;
+                                    the east strip      the top's lies in the west strip, the two pin
+                                                        channels and the crossbar column
+clusters        36                  47                  six by six over the lane's core; ten along
+                                                        each of the top's four strips, and seven in
+                                                        the east strip
+spare cells     504                 658                 14 a cluster
+share of cells  1.3%                1.7%                504 of 39,784; 658 of 38,226
+area            70.9 um2            92.5 um2            1.97 um2 a cluster
+reach           20 um               45 um               pitch and 5 um
+==============  ==================  ==================  ==============================================
+
+The plan of about 40 clusters in the top leaves out the east strip. Its
+only cells are the lanes' port buffers, in a column 2 um inside the die
+edge and over 100 um from the crossbar column, so the strip gets a column
+of seven clusters of its own, west of the buffers, to keep them within the
+reach. The crossbar column is 40.3 um wide and takes a pitch of 40.4 um,
+so that one column of clusters spans it.
+
+The spares take 0.9% of the lane's core, so the lane, 75.6% utilized after
+routing in release 1.0, comes to about 76.5%. Every input of a spare,
+the flops' clock pins included, is tied to its cluster's tie-low cell,
+and every output is left open. The spares are named spare_*, by cluster
+and kind. A project script (scripts/spare_report.py) reports each level's
+clusters, kinds, reach and ties on the final layout, and fails when any
+of them departs from the plan.
+
+9.3 Insertion and keep-outs
+---------------------------
+
+The clusters are inserted after global placement and before the clock
+tree, so that repair, legalization, the tree and routing treat them as
+placed cells. In the lane the chains are stitched first, so no spare flop
+joins a chain. Spare flops keep their clock pin tied low, which keeps them
+out of the tree, and carry no dont_touch attribute, because that would
+stop the tree builder. The other spares and the tie nets are held from
+repair, so that no later stage sizes or removes them.
+
+Clusters stay out of the areas listed below, with 2 um to spare, since
+the legalizer spreads a cluster's cells by up to 1.3 um. A cluster whose
+grid point lies in one takes the nearest free place beside it. A cluster
+inside a placement fence joins the fence, which the legalizer would
+otherwise clear of it.
+
+=========  =======================================  ===========================================
+Level      Keep-out                                 Reason
+=========  =======================================  ===========================================
+lane       launch column                            its placement sets the launch window
+lane       band of 2.2 um beside the launch         the tx_clk tree's buffers stand within
+           column, from the core's foot to the      1.1 um of the column, and the window through
+           column's top                             the views has about 1 ps to spare at SS
+lane       west and east port strips, 3 um          each port's buffer stands at its pin
+top        west port strip, 4 um                    each port's buffer stands at its pin
+top        east port buffers, the last 7 um of      their placement sets the stream's launch
+           the east strip                           window at the top's pins
+both       every macro, and the lanes at the top    with a 1 um margin
+=========  =======================================  ===========================================
+
+The window through the lanes' views is judged at SS and FF after the
+lane's tree and must hold at 35 ps through the views and flat, as in every
+release. The new lane's tree gives fwd_clk about 2 ps more latency than
+release 1.0's, so the lane's launch paths take other cells, chosen on its
+routed layout and listed below against release 1.0's. They move the lane's
+window 1.2 ps later on the early side and 0.5 ps on the late side at SS.
+
+========================  ======================  ======================
+Cell                      Release 1.0             Release 1.3
+========================  ======================  ======================
+inverter behind each      INVx3, SLVT             INVx4, SLVT
+launch register
+fwd_clk driver            BUFx6f, LVT             BUFx6f, SLVT
+first fwd_clk delay       BUFx2, SLVT             BUFx2, LVT
+second fwd_clk delay      BUFx2, SLVT             BUFx2, SLVT
+========================  ======================  ======================
+
+9.4 Spare register path
+-----------------------
+
+A spare cell inside a lane can reach software only through a lane pin and
+a top register, and the lane's pins are frozen from this release on. The
+path that a later change needs is therefore built now, with nothing that
+software can see. Its parts are listed below.
+
+==========================  ===============  ===================================================
+Item                        Where            Behaviour in release 1.3
+==========================  ===============  ===================================================
+SPARE, offset 0x50          top, cfg_clk     writes set 16 control bits, 4 a lane, lane N in
+                                             [4N+3:4N]; reads return the lanes' 16 status bits
+core copy                   top, core_clk    the control bits, loaded every core_clk cycle
+transport register          top, core_clk    the core copy, loaded every cycle beside the lanes
+spare_control[3:0]          lane input pins  from the transport register; read by nothing in
+                                             the lane
+spare_status[3:0]           lane output      driven 0 by tie cells in the lane
+                            pins
+==========================  ===============  ===================================================
+
+The control bits are registered on core_clk twice in the top, as the other
+lane configuration copies are (section 4.4), but not again in the lane. A
+write updates SPARE at the cfg_clk edge at which s_axi_bvalid rises, and
+reaches a lane's spare_control pins two core_clk cycles after that edge,
+never more than four. The status bits are 0, so SPARE reads 0 after any
+write, as every unused address does in release 1.2, and the locked
+testbench's register test holds unchanged.
+
+The control bits reset to 0 with cfg_rst_n. SPARE is on cfg_clk and takes
+the synchronous copy of the configuration reset, and its two core_clk
+copies, which have no reset, carry the 0 to the pins two core_clk cycles
+later. A core reset or a ret reset alone leaves the control bits and the
+pins as they are. Before the first configuration reset has reached the
+pins their value is unknown, so a later change that uses a control bit
+must not depend on it until then.
+
+Nothing in the lane reads spare_control, and spare_status is constant, so
+no timed path ends at either in this release, and the structure checks'
+reports of an unread input and a constant output each carry an entry with
+its reason. The spares have no fanout, so each level's netlist is
+equivalent to its RTL with them in, with no entry for them.

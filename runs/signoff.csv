@@ -53,6 +53,24 @@ koto_crd_lp,setup_slack_ns,0.002002
 koto_crd_lp,synth_cells,14554
 koto_crd_lp,timed_endpoints,24354
 koto_crd_lp,wire_length_um,933364
+koto_crd_spare,bench_lane_throughput_pct,98.7
+koto_crd_spare,bench_read_latency_cycles,6
+koto_crd_spare,bench_workload_end_ns,2466
+koto_crd_spare,bench_workload_start_ns,995
+koto_crd_spare,cell_area_um2,5540.23
+koto_crd_spare,core_area_um2,102135
+koto_crd_spare,die_area_um2,104129
+koto_crd_spare,excepted_endpoints,2096
+koto_crd_spare,exceptions,21
+koto_crd_spare,hold_slack_ns,0.000291
+koto_crd_spare,max_delays_ns,0.3
+koto_crd_spare,multicycles,-1
+koto_crd_spare,period_ns,0.70922
+koto_crd_spare,power_mw,77.8534
+koto_crd_spare,setup_slack_ns,0.000653
+koto_crd_spare,synth_cells,14716
+koto_crd_spare,timed_endpoints,24574
+koto_crd_spare,wire_length_um,947025
 koto_lane,bench_lane_throughput_pct,98.7
 koto_lane,bench_read_latency_cycles,6
 koto_lane,bench_workload_end_ns,2466
@@ -71,3 +89,21 @@ koto_lane,setup_slack_ns,0.014696
 koto_lane,synth_cells,36790
 koto_lane,timed_endpoints,27053
 koto_lane,wire_length_um,191612
+koto_lane_spare,bench_lane_throughput_pct,98.7
+koto_lane_spare,bench_read_latency_cycles,6
+koto_lane_spare,bench_workload_end_ns,2466
+koto_lane_spare,bench_workload_start_ns,995
+koto_lane_spare,cell_area_um2,5970.28
+koto_lane_spare,core_area_um2,7790.36
+koto_lane_spare,die_area_um2,8176.32
+koto_lane_spare,excepted_endpoints,290
+koto_lane_spare,exceptions,15
+koto_lane_spare,hold_slack_ns,0.005141
+koto_lane_spare,max_delays_ns,1.00922
+koto_lane_spare,multicycles,-1
+koto_lane_spare,period_ns,0.70922
+koto_lane_spare,power_mw,10.3501
+koto_lane_spare,setup_slack_ns,0.014697
+koto_lane_spare,synth_cells,37040
+koto_lane_spare,timed_endpoints,27053
+koto_lane_spare,wire_length_um,196868
