@@ -83,6 +83,9 @@ layout, with their flow checks and the spare reports. Release 1.2's top is
 left out, since release 1.3 lays the top out anew in the same way and
 supersedes it; its lock, design and bench checks and its fill port bench
 stay. Release 1.3's spare path bench and its negative case run there too.
+`.ci/run` in a fresh clone with an empty HOME passed 19 of 19 steps in
+1,102 s at commit 774db5d, beside the clean sign-off runs, and in 811 s
+at commit 714cd75 (runs document, section 2.28).
 
 The main targets are listed below. Each sign-off target rebuilds its
 release from the checkout and runs the whole sign-off and the project's
