@@ -3,7 +3,8 @@
 # Equivalence of each level's layout netlist with its RTL
 # ============================================================
 
-.PHONY: equiv lane-equiv top-equiv equiv-negative spare-equiv spare-lane-equiv spare-top-equiv
+.PHONY: equiv lane-equiv top-equiv equiv-negative spare-equiv spare-lane-equiv spare-top-equiv \
+        metal-equiv metal-lane-equiv metal-top-equiv
 
 # The checker wants a real folder with no symbolic link on its path, and
 # build/ may be one, so the runs go to the folder that it resolves to.
@@ -70,6 +71,24 @@ EQUIV_BOXES_koto_crd_spare   = koto_lane
 EQUIV_CLOCKS_koto_crd_spare  = $(EQUIV_CLOCKS_koto_crd)
 EQUIV_RESETS_koto_crd_spare  = $(EQUIV_RESETS_koto_crd)
 
+# Release 1.4's levels: the changed layouts against the release's RTL,
+# with its resynthesized netlists' stages as hints
+EQUIV_TOP_koto_lane_metal    = koto_lane
+EQUIV_ODB_koto_lane_metal   ?= $(call layout_results,koto_lane_metal)/6_final.odb
+EQUIV_STAGE_koto_lane_metal ?= $(BUILD)/koto_lane_metal/final.done
+EQUIV_FILES_koto_lane_metal  = $(SYNTH_FILES_koto_lane_metal)
+EQUIV_CLOCKS_koto_lane_metal = $(EQUIV_CLOCKS_koto_lane)
+EQUIV_RESETS_koto_lane_metal = $(EQUIV_RESETS_koto_lane)
+
+EQUIV_TOP_koto_crd_metal     = koto_crd
+EQUIV_ODB_koto_crd_metal    ?= $(BUILD)/koto_crd_metal/final/koto_crd.odb
+EQUIV_STAGE_koto_crd_metal  ?= $(BUILD)/koto_crd_metal/final.done
+EQUIV_FILES_koto_crd_metal   = $(SYNTH_FILES_koto_crd_metal)
+EQUIV_LIBS_koto_crd_metal    = $(RAM_LIB) $(BUILD)/koto_lane_metal/final/koto_lane_slow.lib
+EQUIV_BOXES_koto_crd_metal   = koto_lane
+EQUIV_CLOCKS_koto_crd_metal  = $(EQUIV_CLOCKS_koto_crd)
+EQUIV_RESETS_koto_crd_metal  = $(EQUIV_RESETS_koto_crd)
+
 lane-equiv: $(EQUIV_DIR)/koto_lane/equiv.done
 
 top-equiv: $(EQUIV_DIR)/koto_crd/equiv.done
@@ -92,6 +111,23 @@ $(EQUIV_DIR)/koto_crd_spare/equiv.sha: $(EQUIV_STAGE_koto_crd_spare) FORCE
 	  'text:$(EQUIV_THREADS) $(EQUIV_BUDGET)'
 
 $(EQUIV_DIR)/koto_crd_spare/equiv.done: | $(EQUIV_DIR)/koto_lane_spare/equiv.done
+
+metal-lane-equiv: $(EQUIV_DIR)/koto_lane_metal/equiv.done
+
+metal-top-equiv: $(EQUIV_DIR)/koto_crd_metal/equiv.done
+
+metal-equiv: metal-lane-equiv metal-top-equiv
+
+$(EQUIV_DIR)/koto_lane_metal/equiv.sha: $(EQUIV_STAGE_koto_lane_metal) $(BUILD)/koto_lane_metal/synth.done FORCE
+	@$(STAMP) $@ $(EQUIV_FILES_koto_lane_metal) $(EQUIV_ODB_koto_lane_metal) $(BUILD)/koto_lane_metal/synth/koto_lane.v \
+	  $(EQUIV_SCRIPTS) 'text:$(EQUIV_VERSION)' 'text:$(SYNTH_VERSION)' 'text:$(EQUIV_THREADS) $(EQUIV_BUDGET)'
+
+$(EQUIV_DIR)/koto_crd_metal/equiv.sha: $(EQUIV_STAGE_koto_crd_metal) $(BUILD)/koto_crd_metal/synth.done FORCE
+	@$(STAMP) $@ $(EQUIV_FILES_koto_crd_metal) $(EQUIV_LIBS_koto_crd_metal) $(EQUIV_ODB_koto_crd_metal) \
+	  $(BUILD)/koto_crd_metal/synth/koto_crd.v $(EQUIV_SCRIPTS) 'text:$(EQUIV_VERSION)' 'text:$(SYNTH_VERSION)' \
+	  'text:$(EQUIV_THREADS) $(EQUIV_BUDGET)'
+
+$(EQUIV_DIR)/koto_crd_metal/equiv.done: | $(EQUIV_DIR)/koto_lane_metal/equiv.done
 
 $(EQUIV_DIR)/koto_lane/equiv.sha: $(EQUIV_STAGE_koto_lane) FORCE
 	@$(STAMP) $@ $(EQUIV_FILES_koto_lane) $(EQUIV_ODB_koto_lane) $(BUILD)/koto_lane/synth/koto_lane.v \
