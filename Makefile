@@ -31,6 +31,8 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/lp.mk
 -include flow/spare.mk
+-include flow/metal.mk
+-include flow/metal_checks.mk
 
 # ------------------------------------------------------------
 # Lint

@@ -24,6 +24,10 @@ The plan is the JSON file that the spare insertion writes:
   keepouts   [{"name": "launch_band", "box": [x0, y0, x1, y1]}, ...] in um
 
 Spares are named spare_<cluster>_<kind><index>, e.g. spare_c03_nand1.
+Spares that a metal change has put to use are listed with --used, one
+name a line ('#' starts a comment), and must keep the place and master
+that they have in the --base DEF. The remaining spares are held to every
+check, and the reach is measured to them alone.
 Placed cells are the standard cells of the DEF without fillers, decaps and
 taps, spares included. Logic cells are the placed cells without spares and
 tie cells. Macros are masters of LEF class BLOCK or with no LEF at all.
@@ -202,6 +206,50 @@ def add_component(layout, statement, path, number):
     layout["read"]["COMPONENTS"] += 1
 
 
+def read_places(path):
+    """Masters and places of a DEF's components, its nets left unread."""
+    if not Path(path).is_file():
+        raise Unreadable(f"DEF {path} is missing")
+    layout = {"units": None, "components": {}, "read": Counter()}
+    declared, statement = None, []
+    with open(path, errors="replace") as text:
+        for number, line in enumerate(text, 1):
+            stripped = line.strip()
+            words = stripped.split()
+            if declared is None:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    layout["units"] = float(words[3])
+                elif words[:1] == ["COMPONENTS"] and len(words) > 1:
+                    declared = int(words[1])
+                continue
+            if words[:2] == ["END", "COMPONENTS"] and not statement:
+                break
+            statement.append(stripped)
+            if stripped.endswith(";"):
+                add_component(layout, " ".join(statement), path, number)
+                statement = []
+    if declared is None or layout["units"] is None:
+        raise Unreadable(f"{path} has no COMPONENTS section or no UNITS DISTANCE MICRONS")
+    if layout["read"]["COMPONENTS"] != declared:
+        raise Unreadable(f"{path}: read {layout['read']['COMPONENTS']} components, the header gives {declared}")
+    for entry in layout["components"].values():
+        if entry["spot"]:
+            x, y, orient = entry["spot"]
+            entry["spot"] = (x / layout["units"], y / layout["units"], orient)
+    return layout["components"]
+
+
+def read_used(path):
+    if not Path(path).is_file():
+        raise Unreadable(f"used list {path} is missing")
+    names = []
+    for line in Path(path).read_text().splitlines():
+        name = line.split("#", 1)[0].strip()
+        if name:
+            names.append(name.replace("\\", ""))
+    return names
+
+
 def read_plan(path):
     if not Path(path).is_file():
         raise Unreadable(f"plan {path} is missing")
@@ -319,26 +367,55 @@ def classify(layout, macros, misses):
     return spares, logic, placed
 
 
-def check_clusters(plan, spares, misses):
-    found = defaultdict(Counter)
+def split_used(layout, names, base, spares, misses):
+    """Used spares by name, each checked against its place in the base layout, and taken out of spares."""
+    used = {}
+    for name in dict.fromkeys(names):
+        found = SPARE_NAME.fullmatch(name)
+        if not found or found[2] not in FUNCTIONS or name not in base:
+            misses.append(f"used cell {name} is not a spare"
+                          + (" of the base layout" if found and found[2] in FUNCTIONS else ""))
+            continue
+        entry = layout["components"].get(name)
+        if entry is None:
+            misses.append(f"used spare {name} is missing from the DEF")
+            continue
+        if entry["master"] != base[name]["master"]:
+            misses.append(f"used spare {name} is a {entry['master']}, the base layout has a {base[name]['master']}")
+        if entry["spot"] != base[name]["spot"]:
+            place = lambda spot: f"({spot[0]:.3f}, {spot[1]:.3f}) {spot[2]}" if spot else "no place"
+            misses.append(f"used spare {name} moved from {place(base[name]['spot'])} to {place(entry['spot'])}")
+        used[name] = {"cluster": found[1], "kind": found[2], "master": entry["master"], "spot": entry["spot"]}
+        spares.pop(name, None)
+    return used
+
+
+def check_clusters(plan, spares, misses, used=None):
+    found, taken = defaultdict(Counter), defaultdict(Counter)
     for spare in spares.values():
         found[spare["cluster"]][spare["kind"]] += 1
+    for spare in (used or {}).values():
+        taken[spare["cluster"]][spare["kind"]] += 1
     planned = {cluster["name"] for cluster in plan["clusters"]}
     for cluster in sorted(planned - set(found)):
+        if sum(taken[cluster].values()) == sum(plan["kinds"].values()):
+            continue
         misses.append(f"cluster {cluster} lost: none of its {sum(plan['kinds'].values())} cells is in the DEF")
     for cluster in sorted(set(found) - planned):
         misses.append(f"cluster {cluster} is not in the plan ({sum(found[cluster].values())} cells)")
     for cluster in sorted(planned & set(found)):
         for kind in sorted(set(plan["kinds"]) | set(found[cluster])):
-            have, want = found[cluster][kind], plan["kinds"].get(kind, 0)
+            have, want = found[cluster][kind], plan["kinds"].get(kind, 0) - taken[cluster][kind]
             if have < want:
                 misses.append(f"cluster {cluster} holds {have} {kind} of {want}, {want - have} lost")
             elif have > want:
                 misses.append(f"cluster {cluster} holds {have} {kind}, the plan gives {want}")
-    if len(spares) != plan["cells"]:
-        lost = plan["cells"] - len(spares)
+    remaining = plan["cells"] - len(used or {})
+    if len(spares) != remaining:
+        lost = remaining - len(spares)
         note = f", {lost} lost" if lost > 0 else ""
-        misses.append(f"{len(spares)} spare cells of {plan['cells']} planned{note}")
+        less = f" less {len(used)} used" if used else ""
+        misses.append(f"{len(spares)} spare cells of {plan['cells']} planned{less}{note}")
     return found
 
 
@@ -349,7 +426,8 @@ def describe(layout, inst, pin):
     return f"{inst}/{pin} ({master})"
 
 
-def check_ties(layout, macros, spares, misses):
+def check_ties(layout, macros, spares, misses, used=None):
+    used = used or {}
     pin_nets = defaultdict(list)
     for net, pins in layout["nets"].items():
         for pin in pins:
@@ -357,7 +435,7 @@ def check_ties(layout, macros, spares, misses):
     tally = Counter()
 
     # Tie net of each cluster
-    tie_nets = {}
+    tie_nets, kept = {}, {}
     for name, spare in spares.items():
         if spare["kind"] != "tie":
             continue
@@ -368,12 +446,15 @@ def check_ties(layout, macros, spares, misses):
             misses.append(f"tie cell {name} drives no net, so cluster {cluster} has no tie net")
             continue
         tie_nets[cluster] = nets[0]
-        if any(inst not in spares for inst, _ in layout["nets"][nets[0]]):
+        kept[cluster] = {inst for inst, _ in layout["nets"][nets[0]] if inst in used and used[inst]["cluster"] == cluster}
+        if any(inst not in spares and inst not in kept[cluster] for inst, _ in layout["nets"][nets[0]]):
             tally["reaching logic"] += 1
         for inst, pin in layout["nets"][nets[0]]:
             if (inst, pin) in outputs:
                 continue
-            if inst not in spares:
+            if inst in kept[cluster]:
+                tally["used pins tied"] += 1
+            elif inst not in spares:
                 misses.append(f"tie net {nets[0]} of cluster {cluster} reaches {describe(layout, inst, pin)}")
             elif spares[inst]["cluster"] != cluster:
                 misses.append(f"tie net {nets[0]} of cluster {cluster} reaches {inst}/{pin} "
@@ -388,7 +469,7 @@ def check_ties(layout, macros, spares, misses):
             nets = pin_nets[(name, pin)]
             others = [(inst, other) for net in nets for inst, other in layout["nets"][net] if (inst, other) != (name, pin)]
             logic = [describe(layout, inst, other) for inst, other in sorted(others, key=lambda pin: pin[0] == "PIN")
-                     if inst not in spares]
+                     if inst not in spares and not (tie in nets and inst in kept.get(spare["cluster"], ()))]
             reaching = f", which reaches {logic[0]}" + (f" and {len(logic) - 1} more" if len(logic) > 1 else "") if logic else ""
             if logic:
                 tally["reaching logic"] += 1
@@ -495,8 +576,13 @@ def report(args):
     spares, logic, placed = classify(layout, macros, misses)
     if not spares:
         raise Unreadable(f"{args.layout} holds no spare cells")
-    clusters = check_clusters(plan, spares, misses)
-    tally = check_ties(layout, macros, spares, misses)
+    used = {}
+    if args.used:
+        used = split_used(layout, read_used(args.used), read_places(args.base), spares, misses)
+        if not spares:
+            raise Unreadable(f"{args.used} lists every spare cell of {args.layout}")
+    clusters = check_clusters(plan, spares, misses, used)
+    tally = check_ties(layout, macros, spares, misses, used)
     hits = check_keepouts(layout, macros, plan, spares, misses)
     reach = check_reach(layout, macros, plan, spares, logic, misses)
     worst_spread, spread_cluster = spread(layout, macros, plan, spares)
@@ -527,10 +613,16 @@ def report(args):
         "keepouts": {"boxes": len(plan["keepouts"]), "overlaps": hits},
         "cluster_spread_um": {"max": worst_spread, "cluster": spread_cluster},
     }
+    if args.used:
+        figures["used"] = [{"name": name, "master": spare["master"], "kind": spare["kind"], "cluster": spare["cluster"],
+                            "x_um": spare["spot"][0], "y_um": spare["spot"][1], "orient": spare["spot"][2]}
+                           for name, spare in sorted(used.items()) if spare["spot"]]
+        figures["used_pins_tied"] = tally["used pins tied"]
 
     print(f"Spare cells of {layout['design']} ({args.layout})")
     print(f"  {'clusters':<22} {len(clusters):>8}   of {len(plan['clusters'])} planned")
-    print(f"  {'spare cells':<22} {len(spares):>8}   of {plan['cells']} planned")
+    less = f", {len(used)} used" if args.used else ""
+    print(f"  {'spare cells':<22} {len(spares):>8}   of {plan['cells']} planned{less}")
     print(f"  {'placed cells':<22} {len(placed):>8}   standard cells without fillers, decaps and taps")
     print(f"  {'logic cells':<22} {len(logic):>8}   placed cells without spares and tie cells")
     print(f"  {'spare share':<22} {100 * figures['share']:>7.2f}%   of placed cells")
@@ -551,6 +643,16 @@ def report(args):
     print(f"  {'pins reaching logic':<22} {tally['reaching logic']:>8}")
     print(f"  {'keep-out overlaps':<22} {hits:>8}   with {len(plan['keepouts'])} keep-outs")
     print(f"  {'cluster spread':<22} {worst_spread:>8.2f}   um from the cluster point at most ({spread_cluster}), not checked")
+    if args.used:
+        print()
+        print(f"  Used spares, at their places in {args.base}")
+        print(f"  {'name':<22} {'master':<22} {'cluster':<8} {'x um':>9} {'y um':>9}  orient")
+        for name, spare in sorted(used.items()):
+            x, y, orient = spare["spot"] or (float("nan"), float("nan"), "-")
+            print(f"  {name:<22} {spare['master']:<22} {spare['cluster']:<8} {x:>9.3f} {y:>9.3f}  {orient}")
+        if not used:
+            print("  none")
+        print(f"  {'used pins still tied':<22} {tally['used pins tied']:>8}   on their own cluster's tie net")
     return misses, figures
 
 
@@ -562,7 +664,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, repeated")
     parser.add_argument("--plan", required=True, metavar="PLAN.json", help="the plan that the spare insertion wrote")
     parser.add_argument("--json", metavar="OUT", help="file for the figures")
+    parser.add_argument("--used", metavar="USED", help="spares put to use by a metal change, one a line")
+    parser.add_argument("--base", metavar="BASE.def", help="the layout whose places the used spares keep, with --used")
     args = parser.parse_args()
+    if args.used and not args.base:
+        parser.error("--used needs --base, the layout that the used spares' places are checked against")
 
     try:
         misses, figures = report(args)
