@@ -227,11 +227,11 @@ metal-eco: $(METAL)/eco.done
 $(METAL)/eco.sha: $(SPARE)/final.done $(METAL_LANE)/views.done $(METAL_SDC) FORCE
 	@$(STAMP) $@ $(METAL_START) $(METAL_LANE_LEF) $(METAL_SDC) flow/koto_crd_metal/eco.tcl flow/common/metal_eco.tcl \
 	  flow/common/held_route.tcl flow/common/def_to_db.tcl scripts/splice_def.py 'text:$(METAL_BAND_UM)' \
-	  'text:$(LAYOUT_VERSION)' 'text:status cut 20'
+	  'text:$(LAYOUT_VERSION)' 'text:clear tail 3'
 
 $(METAL)/eco.done: $(METAL)/eco.sha
 	$(call metal_eco,koto_crd_metal,flow/koto_crd_metal/eco.tcl,$(METAL_START),$(METAL_ECO),\
-	  $(METAL_LEFS),$(METAL_RUN),$(METAL_SDC),$(METAL_LAYERS),KOTO_STATUS_CUT_UM=20,$(SPARE)/floorplan)
+	  $(METAL_LEFS),$(METAL_RUN),$(METAL_SDC),$(METAL_LAYERS),KOTO_CLEAR_TAIL=3,$(SPARE)/floorplan)
 	@touch $@
 
 # ------------------------------------------------------------

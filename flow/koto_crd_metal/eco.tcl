@@ -1,6 +1,6 @@
 # ============================================================
 # eco.tcl
-# ID version 3 and status copies from spares on the top
+# ID version 3 and status and clear copies from spares on the top
 # ============================================================
 
 set out $::env(KOTO_OUT)
@@ -53,18 +53,19 @@ set version_next [eco_gate $inst [list A $version_n] Y id_version_next]
 eco_connect $version_flop D $version_next
 
 # ------------------------------------------------------------
-# Status copies where each lane's route meets the west strip
+# Copies of the status and clear bits on their routes
 # ------------------------------------------------------------
-# The status bit's route from each lane's west pin to the read data
-# register is a chain of buffers, 150 to 390 um long. A core_clk copy from
-# a spare flop after the chain's first buffer in the west strip splits it
-# into two legs of one cycle each. The flop's QN gives the bit back in
-# its own sense, with a spare inverter ahead of its D input.
-set cut_x [expr {int($::env(KOTO_STATUS_CUT_UM) * 1000)}]
-foreach lane {0 1 2 3} {
-  set lane_inst [eco_inst u_lane$lane]
-  set net [eco_net_of $lane_inst "spare_status\[0\]"]
-  set cut ""
+# Each lane's status bit runs from its west pin to the read multiplexer,
+# and its clear from the control transport register to its pin, through
+# chains of buffers up to 400 um long. A core_clk copy from a spare flop
+# on each chain splits it into two legs of one cycle each. The flop's QN
+# gives the bit back in its own sense, with a spare inverter ahead of its
+# D input, and it joins the nearest scan chain of an ungated core_clk leaf.
+
+# Buffers on a chain that starts at the driver of a net, each one the only
+# load of the net before it, in order from the source
+proc chain_forward {net} {
+  set chain {}
   while {1} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -72,46 +73,90 @@ foreach lane {0 1 2 3} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] != 1} {
-      eco_fail "lane $lane status net [$net getName] has [llength $loads] loads"
-    }
+    if {[llength $loads] != 1} break
     set buffer [[lindex $loads 0] getInst]
     if {![string match BUF* [[$buffer getMaster] getName]]} break
+    lappend chain $buffer
     set net [eco_net_of $buffer Y]
-    lassign [eco_center $buffer] bx by
-    if {$bx < $cut_x} {
-      set cut $buffer
-      break
+  }
+  return $chain
+}
+
+proc chain_backward {net} {
+  set chain {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
     }
+    if {$loads != 1} break
+    set chain [linsert $chain 0 $buffer]
+    set net [eco_net_of $buffer A]
   }
-  if {$cut eq ""} {
-    eco_fail "lane $lane status route meets no buffer west of [expr {$cut_x / 1000.0}] um"
-  }
-  set next_load [lindex $loads 0]
+  return $chain
+}
+
+# The copy after a buffer: every load of the buffer's output moves to the
+# copy's net
+proc chain_copy {cut name} {
   set cut_net [eco_net_of $cut Y]
+  set loads {}
   foreach iterm [$cut_net getITerms] {
     if {[$iterm isInputSignal]} {
-      set next_load $iterm
+      lappend loads $iterm
     }
   }
-  lassign [eco_center $cut] cut_x_now cut_y_now
-  set inst [spare_nearest inv $cut_x_now $cut_y_now]
-  set status_n [eco_gate $inst [list A $cut_net] Y lane${lane}_credit_wait_n]
-  set flop [spare_nearest flop $cut_x_now $cut_y_now]
+  lassign [eco_center $cut] cut_x cut_y
+  set inst [spare_nearest inv $cut_x $cut_y]
+  set copy_n [eco_gate $inst [list A $cut_net] Y ${name}_n]
+  set flop [spare_nearest flop $cut_x $cut_y]
   lassign [eco_center $flop] flop_x flop_y
   lassign [chain_link u_core_clock_mux/u_mux $flop_x $flop_y] leaf previous next
-  set copy [eco_new_net lane${lane}_credit_wait_q]
-  set next_inst [$next_load getInst]
-  set next_pin [[$next_load getMTerm] getName]
-  eco_connect $flop D $status_n
+  set copy [eco_new_net ${name}_q]
+  eco_connect $flop D $copy_n
   eco_connect $flop CLK $leaf
   eco_connect $flop SI [eco_net_of $previous QN]
   eco_connect $flop SE [eco_net_of $next SE]
   eco_connect $flop QN $copy
   eco_connect $next SI $copy
-  eco_connect $next_inst $next_pin $copy
-  puts "metal_eco: lane $lane status copy [$flop getName] after [$cut getName], before [$next_inst getName]/$next_pin,\
+  set names {}
+  foreach iterm $loads {
+    eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $copy
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  puts "metal_eco: copy $name in [$flop getName] after [$cut getName], to [join $names {, }],\
     on [$leaf getName], in the chain between [$previous getName] and [$next getName]"
+}
+
+# The status bit is copied after the buffer two thirds along its chain
+# (counted from the lane, the first buffer 0): the second leg holds the
+# read multiplexer and ends at a cfg_clk edge, and weighs more than the
+# lane's clock-to-output time in the first. The clear is copied with KOTO_CLEAR_TAIL
+# buffers left between the copy and the lane's pin, since the lane's pin
+# has an input budget of its own.
+foreach lane {0 1 2 3} {
+  set lane_inst [eco_inst u_lane$lane]
+  set chain [chain_forward [eco_net_of $lane_inst "spare_status\[0\]"]]
+  if {[llength $chain] == 0} {
+    eco_fail "lane $lane status pin drives no buffer chain"
+  }
+  set cut [expr {(2 * [llength $chain]) / 3}]
+  puts "metal_eco: lane $lane status chain of [llength $chain] buffers"
+  chain_copy [lindex $chain $cut] lane${lane}_credit_wait
+
+  set chain [chain_backward [eco_net_of $lane_inst "spare_control\[0\]"]]
+  if {[llength $chain] == 0} {
+    eco_fail "lane $lane clear pin is driven by no buffer chain"
+  }
+  set cut [expr {max(0, [llength $chain] - 1 - $::env(KOTO_CLEAR_TAIL))}]
+  puts "metal_eco: lane $lane clear chain of [llength $chain] buffers"
+  chain_copy [lindex $chain $cut] lane${lane}_clear
 }
 
 eco_write $out
