@@ -33,6 +33,7 @@ include tools/tools.mk
 -include flow/spare.mk
 -include flow/metal.mk
 -include flow/metal_checks.mk
+-include flow/metal_signoff.mk
 
 # ------------------------------------------------------------
 # Lint
