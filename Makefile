@@ -61,7 +61,7 @@ LANE_PLACED := $(BUILD)/koto_lane/reports/place/koto_lane.def
 TOP_PLACED  := $(BUILD)/koto_crd/reports/place/koto_crd.def
 
 .PHONY: ci-lane-signoff ci-top-signoff ci-lane-early ci-top-early ci-eco-signoff ci-lp-signoff ci-spare-signoff \
-        ci-spare-lane-early ci-spare-early
+        ci-spare-lane-early ci-spare-early ci-metal-signoff ci-metal-equiv
 
 ci-lane-signoff:
 	signoff run signoff/koto_lane.toml --only $(CI_CHECKS) -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_lane
@@ -94,6 +94,17 @@ ci-spare-early: spare-place
 	signoff run signoff/koto_crd_spare.toml --early $(SPARE_REPORTS)/koto_crd.def -j $(NUM_CORES) \
 	  --out $(CI_DIR)/early/koto_crd_spare
 
+# Release 1.4 at both levels: its checks of the patched sources need no
+# layout; equivalence compares each changed layout with the release's
+# resynthesized netlist
+ci-metal-signoff: $(METAL)/source.done
+	signoff run signoff/koto_lane_metal.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_lane_metal
+	signoff run signoff/koto_crd_metal.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_crd_metal
+
+ci-metal-equiv: $(METAL_LANE)/synth.done $(METAL)/synth.done $(METAL_LANE)/views.done $(METAL)/final.done
+	signoff run signoff/koto_lane_metal.toml --only equiv -j $(NUM_CORES) --out $(CI_DIR)/equiv/koto_lane_metal
+	signoff run signoff/koto_crd_metal.toml --only equiv -j $(NUM_CORES) --out $(CI_DIR)/equiv/koto_crd_metal
+
 # ------------------------------------------------------------
 # CI: the steps side by side, and the last line counts them
 # ------------------------------------------------------------
@@ -103,7 +114,8 @@ ci-spare-early: spare-place
 # layout, so they run beside the flow from the start.
 CI_STEPS   := lint ci-lane-signoff ci-top-signoff lane-views top-final ci-lane-early ci-top-early equiv flow-check \
               ci-eco-signoff eco-final eco-flow-check ci-lp-signoff ci-spare-signoff spare-lane-views spare-final \
-              ci-spare-lane-early ci-spare-early spare-flow-check
+              ci-spare-lane-early ci-spare-early spare-flow-check ci-metal-signoff metal-lane-final metal-final \
+              metal-flow-check ci-metal-equiv
 CI_RESULTS := $(CI_DIR)/results
 
 # Cores of each step
@@ -131,6 +143,11 @@ CI_CORES_spare-final          := $(NUM_CORES)
 CI_CORES_ci-spare-lane-early  := 2
 CI_CORES_ci-spare-early       := 2
 CI_CORES_spare-flow-check     := 4
+CI_CORES_ci-metal-signoff     := 3
+CI_CORES_metal-lane-final     := $(NUM_CORES)
+CI_CORES_metal-final          := $(NUM_CORES)
+CI_CORES_metal-flow-check     := 4
+CI_CORES_ci-metal-equiv       := 4
 
 # A job of a step: $(call ci_job,RESULT,TARGET,RESULTS NEEDED)
 # RESULT is the step's name, or STEP.place for the placement that a level's
@@ -239,6 +256,28 @@ CI_SPARE_CHECKS = spare-lane-flow-check spare-flow-check spare-lane-report spare
 
 $(CI_RESULTS)/spare-flow-check: $(CI_RESULTS)/spare-lane-views $(CI_RESULTS)/spare-final
 	$(call ci_job,spare-flow-check,$(CI_SPARE_CHECKS),spare-lane-views spare-final)
+
+# Release 1.4: its checks of the patched sources need no layout. Each ECO
+# stage starts from release 1.3's routed layout of its level, and the
+# flow checks, spare reports with the used spares, net comparisons with
+# their negative cases and equivalence read the changed layouts.
+$(CI_RESULTS)/ci-metal-signoff:
+	$(call ci_job,ci-metal-signoff,ci-metal-signoff metal-unit-bench,)
+
+$(CI_RESULTS)/metal-lane-final: $(CI_RESULTS)/spare-lane-views
+	$(call ci_job,metal-lane-final,metal-lane-views,spare-lane-views)
+
+$(CI_RESULTS)/metal-final: $(CI_RESULTS)/metal-lane-final $(CI_RESULTS)/spare-final
+	$(call ci_job,metal-final,metal-final,metal-lane-final spare-final)
+
+CI_METAL_CHECKS = metal-lane-flow-check metal-flow-check metal-lane-report metal-top-report metal-compare \
+                  metal-compare-negative metal-spare-negative
+
+$(CI_RESULTS)/metal-flow-check: $(CI_RESULTS)/metal-final
+	$(call ci_job,metal-flow-check,$(CI_METAL_CHECKS),metal-lane-final metal-final)
+
+$(CI_RESULTS)/ci-metal-equiv: $(CI_RESULTS)/metal-final
+	$(call ci_job,ci-metal-equiv,ci-metal-equiv,metal-lane-final metal-final)
 
 # Every job starts as soon as its order allows. A step's line adds up the
 # times of its jobs, and a step with no result fails.
