@@ -186,7 +186,9 @@ given. R12 to R15 are the hazards of release 1.2, the clock-gated data
 stages of the fill port on a new layout of the top. R16 to R20 were found
 in the plan of release 1.3, spare cells at both levels and the spare
 register path on new layouts of the lane and the top, and the plan was
-fixed for each before the work began.
+fixed for each before the work began. R21 to R25 were found in the plan of
+release 1.4, the CREDIT_WAIT flag made from spares in the metal layers on
+release 1.3's base.
 
 .. list-table::
    :header-rows: 1
@@ -499,3 +501,69 @@ fixed for each before the work began.
        column of their own to stay within the reach.
      - The spare report and the partition report in make spare-signoff
        (spare-lane-signoff-3 and spare-top-signoff-3)
+   * - R21
+     - The status path gets one core_clk period (709.22 ps, core_clk edge
+       to the next cfg_clk edge), and the top's leg from the lane pins to
+       the read data register at the west edge was laid out in release
+       1.3 for a constant: up to 8 buffers, 390 um.
+     - high
+     - The flag flop stands beside the lane's pin. At the top, a core_clk
+       copy from a spare flop splits each lane's status route, two
+       thirds along its buffer chain, and the clear's route, three
+       buffers before the lane, into two legs of one cycle each
+       (specification, section 10.3). The copies without them missed by
+       270 ps (status, first top try) and 121 ps (clear, second try); a
+       copy after the last buffer, and one halfway, each left one leg
+       short (runs document, section 2.29).
+     - Sign-off setup and hold of both levels in both modes at SS and FF
+       (metal-lane-signoff-1, metal-top-signoff-1), and flat timing across
+       both levels in both modes (make metal-signoff), with each leg
+       listed in the runs document, section 2.29
+   * - R22
+     - The window through the views had +0.29 ps at SS in release 1.3; a
+       10 um wire beside a tx_clk leaf or fwd_clk adds about 0.5 fF, 0.3
+       to 0.5 ps.
+     - high
+     - Changed nets are routed in a session of their own with every other
+       net's shapes held, their wiring is spliced into release 1.3's DEF,
+       and they keep 7 um clear of the lane's launch column and tx_clk
+       tree and of the top's lanes, east strip and stream nets
+       (specification, section 10.4).
+     - The net comparison of each level's final DEF with release 1.3's
+       (make metal-compare, and make metal-compare-negative), and the
+       launch window flat and through the views at SS and FF beside
+       release 1.3's, read on the lane's layout before the top was
+       changed (runs document, section 2.29)
+   * - R23
+     - After a core or ret reset the credit count reads 0 until the next
+       load, so a start with a full tile would set the flag with no
+       credit withheld.
+     - medium
+     - The set term takes the lane controller's loaded state, the
+       inverted credit-load request.
+     - +test=credits_wait of the patched testbench: a core reset alone
+       and each lane's ret reset alone in mid-traffic, each followed by
+       SPARE reads that must be 0, and a read in the first cycle after
+       each reset ends
+   * - R24
+     - A clear held at 1 through an interconnect write gap of some 140
+       cycles would hide a stall.
+     - medium
+     - The set wins over the clear.
+     - +test=credits_wait: a stall read while the clear is held reads the
+       flag; a stall that starts and ends while the clear is held, then
+       SPARE read after its end (0, since the held clear acts once the
+       stall has ended), and a stall that outlasts the clear (the flag
+       stays)
+   * - R25
+     - The locked testbench reads SPARE only with the lanes idle and
+       expects ID version 2.
+     - medium
+     - A testbench patch of the release's own (metal/tb.patch), outside
+       the locked files, expects version 3, withholds credits a lane at a
+       time and reads SPARE, with the cases of R23 and R24, in one run
+       with the credit tests (+test=credits_wait), since sign-off allows
+       the bench twelve runs.
+     - The patched testbench on the release's RTL and netlists in
+       metal-lane-signoff-1 and metal-top-signoff-1 (bench, gatesim,
+       coverage), and its mutant check there

@@ -69,13 +69,17 @@ register (Koto-CRD interface, section 3).
 ==================  =========  =====  ==================================================
 Lane pin            Direction  Width  Meaning
 ==================  =========  =====  ==================================================
-spare_control       in         4      SPARE bits [4N+3:4N] of lane N, from a core_clk
-                                      register at the top; read by nothing in the lane
-spare_status        out        4      to SPARE bits [4N+3:4N] on a read; driven 0 by tie
+spare_control       in         4      SPARE bits [4N+3:4N] of lane N, from core_clk
+                                      registers at the top; from release 1.4 bit 0 is
+                                      the CREDIT_WAIT clear, bits 1 to 3 are read by
+                                      nothing in the lane
+spare_status        out        4      to SPARE bits [4N+3:4N] on a read; from release
+                                      1.4 bit 0 is CREDIT_WAIT from a core_clk register
+                                      beside the pin, bits 1 to 3 are driven 0 by tie
                                       cells in the lane
 ==================  =========  =====  ==================================================
 
-The top's ports, pins and pin order do not change in release 1.3.
+The top's ports, pins and pin order do not change in releases 1.3 and 1.4.
 
 3 Clocks
 ========
@@ -363,6 +367,25 @@ while its floorplan, routing and supply connections stay as they are.
 section 12 describes. Release 1.3's figures are given in the README's
 table of targets, in section 10 and in the runs document, section 2.28.
 
+Release 1.4 is a change in the metal and via layers alone on release
+1.3's layouts of both levels (Koto-CRD datasheet, section 10). ``make
+handoff-1.4`` writes its set, and ``make view-check-1.4`` compares the
+top's views with its layout. Every cell of release 1.3 keeps its master
+and place, so the base layers of both GDS files are release 1.3's; the
+die, ports, pins, pin order and supply straps are unchanged, and the SoC
+takes the new views with nothing else. In the views, what changes is
+listed below.
+
+- The lane's timing views gain a setup and hold check at spare_control[0]
+  against core_clk and a clock-to-output arc at spare_status[0], which
+  were unconnected and constant in release 1.3. Its other arcs are
+  release 1.3's, since no other path of the lane changed.
+- The lane's and the top's netlists hold the used spares wired in, and
+  the top's ID reads version 3. The GDS files differ from release 1.3's
+  in the metal and via layers of the changed nets alone (59 nets at the
+  top, 33 in each lane).
+- The top's SPEF and timing views carry the changed nets' parasitics.
+
 The views carry the caveats listed below.
 
 - The SRAM macro has a typical view only. Every path that touches it
@@ -503,7 +526,28 @@ bits are cleared by cfg_rst_n and kept by a core or ret reset, and are
 unknown after power-up until the first cfg reset has reached the pins
 (Koto-CRD interface, sections 3 and 5.3). A change that drives
 spare_status makes its value readable in SPARE, where release 1.3 reads 0.
-The top's sign-off lists the spare status pins as a static crossing into
-the read data register, since they are tied low; a change that drives them
-from a lane register on core_clk makes them an ordinary timed path, and
-that entry goes.
+The top's sign-off of release 1.3 lists the spare status pins as a static
+crossing into the read data register, since they are tied low; a change
+that drives them from a lane register on core_clk makes them an ordinary
+timed path, and that entry goes.
+
+Release 1.4 uses control and status bit 0 of every lane for CREDIT_WAIT
+(Koto-CRD datasheet, section 10), and with it 15 spares in each lane and 18
+in the top, named in the spare reports of both levels. Bit 4N now reaches
+the lane through one more core_clk register, from a spare flop on its
+route, and the status bit returns through another, so the top's legs to
+and from the lane pins each take one core_clk cycle; a later change that
+uses bits 1 to 3 over the same routes needs registers of its own likewise.
+What remains for a later change is listed below. The reach figures are
+those of the spares that remain, measured by the spare report on release
+1.4's final layouts.
+
+==========================  ==============================  ==============================
+Resource                    Lane                            Top
+==========================  ==============================  ==============================
+spares left                 489 of 504, in 36 clusters      640 of 658, in 47 clusters
+reach on the spares left    within 20 um (the plan's        within 45 um (the plan's
+                            reach), every kind              reach), every kind
+spare pins                  spare_control[3:1],             none
+                            spare_status[3:1]
+==========================  ==============================  ==============================

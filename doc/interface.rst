@@ -212,7 +212,7 @@ together, WAIT_RET reads 0 (section 5.3).
 ======  ================  ======  ===========  ==================================================
 Offset  Name              Access  Reset        Fields
 ======  ================  ======  ===========  ==================================================
-0x00    ID                RO      0x4B43_02nn  [31:16] 0x4B43, [15:8] version 2, [3:0] decoders a lane
+0x00    ID                RO      0x4B43_03nn  [31:16] 0x4B43, [15:8] version 3, [3:0] decoders a lane
 0x04    GEOMETRY          RW      0x0000_0002  [3:0] RANGE_LOG2
 0x08    CONTROL           RW      0x0000_0000  [3:0] ENABLE, a bit a lane
 0x0C    STATUS            RO      0x0000_0F00  [3:0] BUSY, [7:4] DONE, [11:8] WAIT_RET, [15:12] ERROR, a bit a lane
@@ -250,12 +250,19 @@ The fields are defined below.
   the lane's request register to its data reaching the lane's input
   register, over all reads since the lane started, saturating at 63.
   Both are cleared when the lane starts.
-- SPARE_CONTROL holds four bits a lane for a later change in the metal
-  layers, lane N's in [4N+3:4N], which drive lane N's spare_control pins.
-  Byte strobes 0 and 1 write bits [7:0] and [15:8]. Nothing in the lanes
-  reads them in release 1.3.
-- SPARE_STATUS returns lane N's spare_status pins in [4N+3:4N]. Every lane
-  drives them 0 in release 1.3, so SPARE reads 0 whatever was written.
+- SPARE_CONTROL holds four bits a lane, lane N's in [4N+3:4N], which drive
+  lane N's spare_control pins. Byte strobes 0 and 1 write bits [7:0] and
+  [15:8]. Bit 4N is lane N's CREDIT_WAIT clear: while it is 1, lane N's
+  CREDIT_WAIT is cleared at every core_clk edge at which it would not be
+  set, so a stall that begins while the clear is held still sets it. The
+  other bits are read by nothing in the lanes.
+- SPARE_STATUS returns lane N's spare_status pins in [4N+3:4N], as the
+  top's status copy holds them. Bit 4N is lane N's CREDIT_WAIT: it is set
+  at a core_clk edge at which the lane would start a burst but for a burst
+  credit count of 0 (the lane running, its credit link out of reset, the
+  count loaded since the last core or ret reset, a full tile waiting), and
+  stays set until it is cleared. Software clears it by writing bit 4N as 1
+  and then as 0. The other bits read 0.
 
 GEOMETRY and LANEn_RANGE are sampled when a lane starts, so a write while
 the lane runs takes effect at its next start. LANEn_CREDITS is sampled
@@ -263,11 +270,18 @@ when the credit count loads (section 5.3). A register write reaches the
 lanes three to five core_clk cycles after the edge that raises s_axi_bvalid.
 SPARE_CONTROL is not registered again in the lanes, so a write reaches the
 spare_control pins two core_clk cycles after that edge, and never more
-than four.
+than four, except bit 4N, which the top registers once more beside the
+lane's path: it reaches lane N's spare_control[0] three core_clk cycles
+after that edge, never more than five, and the flag falls at the next
+edge. A read of SPARE returns each CREDIT_WAIT as it was at the core_clk
+edge before the one at which the read's address is accepted: the status
+copy takes the flag at every edge, and the read data register samples the
+copy at the accepting edge.
 
 SPARE is new in release 1.3. Releases 1.0 to 1.2 treat 0x50 as an unused
-address, which ignores writes and reads 0, so software sees no difference
-and ID keeps version 2.
+address, which ignores writes and reads 0. Release 1.3 reads 0 in SPARE
+whatever was written, and keeps version 2 in ID. Release 1.4 adds
+CREDIT_WAIT and reads version 3 in ID.
 
 3.1 ERROR and the resets
 ------------------------
@@ -350,8 +364,8 @@ Two lanes read one bank pair at once                  Round-robin among the lane
 Two fill beats to one address                         The later beat wins.
 AXI write and read of one register                    The read sees the write only if its address was
                                                       accepted after the edge that raised s_axi_bvalid.
-AXI write and read of SPARE                           The read returns SPARE_STATUS, 0 in release 1.3,
-                                                      and never the control bits written.
+AXI write and read of SPARE                           The read returns SPARE_STATUS, and never the control
+                                                      bits written (0 in release 1.3).
 Configuration written while a lane runs               Takes effect at the lane's next start (section 3).
 ENABLE cleared and set again while the lane stops     The lane finishes stopping, then starts afresh.
 Credit count wraps from 15 to 0                       Counted as one step. At most 15 bursts are outstanding.
@@ -402,12 +416,31 @@ credit count loads at its first start.
 
 SPARE_CONTROL is cleared by cfg_rst_n with the other registers, and the 0
 reaches every lane's spare_control pins two core_clk cycles after the
-cfg_clk edge that clears the register, so the pins read 0 no later than
-8 core_clk cycles after cfg_rst_n is asserted. The core_clk copies that carry the
-bits to the lanes have no reset, so core_rst_n and laneN_ret_rst_n alone
-leave both SPARE_CONTROL and the pins as they were. Until the first cfg
-reset has reached them after power-up, the pins are unknown. A read of
-SPARE in the first cycle after any reset ends returns 0.
+cfg_clk edge that clears the register (three for bit 4N), so the pins
+read 0 no later than 9 core_clk cycles after cfg_rst_n is asserted. The
+core_clk copies that carry the bits to the lanes have no reset, so
+core_rst_n and laneN_ret_rst_n alone leave both SPARE_CONTROL and the pins
+as they were. Until the first cfg reset has reached them after power-up,
+the pins are unknown.
+
+CREDIT_WAIT resets as follows.
+
+- A core reset clears every lane's flag at the first core_clk edge of the
+  lane's core reset. The lane's reset register falls at the third
+  core_clk edge after core_rst_n is asserted (after the top's core reset
+  register and its lane reset register), the flag clears at the fourth,
+  and the status copy holds 0 from the fifth, so a read of SPARE whose
+  address is accepted at the sixth edge of the reset or later, and in the
+  first cycle after the reset ends, returns 0 in every bit 4N. (The
+  testbench reads after the eighth edge.)
+- A ret reset of lane N alone, and a cfg reset alone, leave the flag as it
+  was; a cfg reset clears SPARE_CONTROL and with it any clear that was
+  held.
+- After a core or ret reset the credit count reads 0 until it loads at the
+  lane's next start (section 5.2). The edges between a reset's release and
+  that load never set the flag.
+- The status copy has no reset, so a read of SPARE before the first core
+  reset after power-up may return unknown values in bits 4N.
 
 5.4 Read timing
 ---------------

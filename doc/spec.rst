@@ -984,3 +984,169 @@ no timed path ends at either in this release, and the structure checks'
 reports of an unread input and a constant output each carry an entry with
 its reason. The spares have no fanout, so each level's netlist is
 equivalent to its RTL with them in, with no entry for them.
+
+10 Release 1.4: a change in metal
+=================================
+
+Release 1.4 is the first change in the metal and via layers alone on
+release 1.3's base (section 9). It adds a CREDIT_WAIT flag to each lane,
+read and cleared through SPARE, and raises the version in ID to 3. Every
+cell of release 1.3 keeps its master and its place at both levels, fill
+included: the change only rewires spare cells and routes the nets that
+it touches. The RTL is release 1.3's sources with a patch of the
+release's own (metal/rtl.patch), which make applies to a copy, and the
+testbench has a patch of its own (metal/tb.patch).
+
+10.1 Function
+-------------
+
+============================  =============================  ==================================================
+Item                          Where                          Behaviour
+============================  =============================  ==================================================
+CREDIT_WAIT of lane N         lane spare_status[0], read     set at a core_clk edge at which the lane would start
+                              as SPARE bit 4N                a burst but for a burst credit count of 0: running,
+                                                             credit link out of reset, a free slot, a full tile
+                                                             waiting, and the credit count loaded since the last
+                                                             reset of either domain; stays set until cleared
+clear                         lane spare_control[0],         while 1, clears the flag at each edge at which it
+                              written as SPARE bit 4N        would not be set, so the set wins
+core reset                    lane                           clears the flag at the first core_clk edge of the
+                                                             lane's core reset
+ret reset, cfg reset          lane, top                      leave the flag as it was
+ID                            top, ID [15:8]                 version 3 in place of 2
+other spare bits              both levels                    as in release 1.3: control bits 1 to 3 read by
+                                                             nothing, status bits 1 to 3 driven 0
+============================  =============================  ==================================================
+
+The credit count reads 0 from a core or ret reset until its next load
+(Koto-CRD interface, section 5.3), so a start condition in that time is no stall; the loaded
+state keeps the flag from being set by it. It is the lane controller's
+credit-load request, which is 1 from either reset until the count loads,
+inverted, and it is the same register in the RTL and the layout. The flag
+changes no stream, credit, request or other register.
+
+Two core_clk registers are added at the top, beside the lanes' paths, and
+the RTL holds both, so that the layout and the RTL have the same
+registers. The status copy takes each lane's spare_status[0] at every
+core_clk edge and feeds SPARE. The clear copy takes bit 4N of the
+transport register (section 9.4) at every edge and drives lane N's
+spare_control[0]; the other control bits go to the pins as in release
+1.3. Neither copy has a reset. The timing of SPARE is given in the
+Koto-CRD interface, sections 3 and 5.3.
+
+10.2 The change in the lane
+---------------------------
+
+The flag is a spare scan flop of the cluster nearest the lane's spare
+pins (c00, 8 um from them), so that the port is registered beside its
+pin as every lane port is. Its QN drives release 1.3's port buffer of
+spare_status[0]. The flop has only QN, so its D input takes the next value
+inverted:
+
+::
+
+    next_n = NOR(set, INV(NAND(flag, keep)))      keep = NOR(clear, in_reset)
+    set    = NOR(NAND(NOR(NAND(tile_ready, slot_free), NAND(INV(credits_nonzero), loaded)), running), in_reset)
+
+The set term's gates stand beside its sources in the transmitter
+(clusters c27 and c24), tapped from the burst-start gate's inputs, and
+one spare buffer on each long net carries it to the flag. The clear
+enters through a spare buffer, which the floorplan check requires of
+every port, and meets the reset beside it. The flag's clock is a leaf of
+the ungated core_clk tree (the tree of the core clock multiplexer, with
+no clock gate between, so that it runs while a stall lasts), and the flop
+joins the scan chain of that leaf's flops nearest it, between two
+registers of the lane's read data, so the lane keeps full scan and that
+chain grows by one flop.
+
+========================  ===========================================  ==========================
+Net                       Spares                                       Cluster
+========================  ===========================================  ==========================
+set term                  NAND2 x3, NOR2 x2, INVx4, BUFx2 x3           c27, c24, c26, c12, c19
+flag and next state       SDFHx1, NAND2, INVx4, NOR2                   c00
+clear and reset           BUFx2 x2, NOR2                               c07, c19
+========================  ===========================================  ==========================
+
+The lane uses 15 spares of its 504 (scripts/spare_report.py lists them by
+name). A cluster holds one buffer and one AOI22, and the clusters near the
+lane's spare pins are the only ones within 20 um of the logic at the
+lane's south-west corner, so using one of those would break the reach of
+section 9.2 on the spares that remain. The ECO script therefore skips any
+spare whose use would leave a logic cell farther than the plan's reach
+from every remaining spare of its kind, and builds the next state from
+two-input gates, which each cluster holds twice, in place of an AOI22.
+
+10.3 The change in the top
+--------------------------
+
+ID's version bit 0 (read data bit 8) is forced to 1 at a read of ID by a
+spare NOR2 and INVx4 beside the read data register, fed by the term that
+loads read data bit 30, which is 1 for ID alone.
+
+Each lane's status bit runs from its west pin to the configuration read
+multiplexer at the die's west edge, and its clear from the transport
+register to the pin, through chains of 4 to 9 buffers that release 1.3
+laid out for a constant. A core_clk copy from a spare flop splits each
+chain into two legs of one cycle each (design review R21). The status
+copy stands after the buffer two thirds along its chain, counted from the
+lane, since the second leg also holds the read multiplexer and ends at a
+cfg_clk edge one core_clk period after the launching edge. The clear copy
+leaves three buffers between it and the lane's pin, which has an input
+budget of 350 ps at the lane (the lane's [[timing.port]] entries). Each
+copy is a spare SDFHx1 with a spare inverter before its D input, clocked
+from a leaf of the top's ungated core_clk tree and joined to the nearest
+scan chain of that leaf. The top uses 18 spares of its 658: 8 flops, 9
+inverters and 1 NOR2.
+
+10.4 The ECO stages
+-------------------
+
+Each level's change is a scripted stage on release 1.3's routed database
+(flow variants koto_lane_metal and koto_crd_metal,
+flow/koto_*_metal/eco.tcl with flow/common/metal_eco.tcl). It finds the
+nets and spares by query (register names, the gate kinds on a net, the
+nearest free spare of a kind), rewires them, and lists the changed nets
+and used spares. A session of its own then routes the changed nets with
+every other net's shapes held as special wiring (flow/common/held_route.tcl),
+since the router moves neighbouring wires and clock trunks whatever their
+attributes, and a script (scripts/splice_def.py) puts their wiring into
+release 1.3's DEF. The finish stage then writes the DEF, GDS, netlist and
+parasitics.
+
+Changed nets and used spares keep out of a band around the lane's launch
+column and tx_clk tree, and around the top's lanes, east strip, fwd_clk
+and stream nets. Design review R22 gives about 0.5 fF for 10 um of wire
+beside a tx_clk leaf or fwd_clk, 0.3 to 0.5 ps of window; a 7 um band
+keeps a changed wire's coupling to those nets below a tenth of that. The
+band runs from 7 um west of the launch column to the lane's east edge
+(x from 78.3 um), and from 7 um west of the lanes' west edge to the top's
+east edge (x from 159.3 um).
+
+A project script (scripts/compare_nets.py) compares each level's final
+DEF with release 1.3's net by net, and fails on any net whose wiring or
+connections changed that the ECO did not list, on a listed net that did
+not change, and on any change to the components. ``make
+metal-compare-negative`` feeds it copies of the lane's DEF with an
+unchanged net's wire moved by a track, a pin added to a net and a cell
+moved, and each must fail with its own message.
+
+10.5 Configurations
+-------------------
+
+=========  ===================================  ==============================================
+Level      Configuration                        Frozen against release 1.3's final layout
+=========  ===================================  ==============================================
+lane       signoff/koto_lane_metal.toml         base layers, pins, pin order and outline
+top        signoff/koto_crd_metal.toml          base layers, ports, pins, pin order and
+                                                outline, with the power goal of at most 80 mW
+=========  ===================================  ==============================================
+
+The lane's constraints add one line to release 1.3's
+(constraints/koto_lane_metal.func.sdc): a core_clk input delay on
+ret_rst_n, which times the ret reset's core_clk synchronizer first stage
+at its cause, as release 1.2 did for the top's resets. It is a constraint
+change only, and the stage meets it (Koto-CRD runs, section 2.29). The shift mode
+gains the budgets of spare_control[0] and spare_status[0], which now end
+and start timed paths (constraints/koto_lane_metal.shift.sdc). Release
+1.3's static crossing entry for the status bits is gone from the top's
+configuration, since the bits now leave a core_clk register.

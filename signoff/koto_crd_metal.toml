@@ -92,6 +92,12 @@ reason = "each lane synchronizes its ret reset in both of its domains, which the
 
 [[crossing]]
 scheme = "static"
+from   = ["u_lane*.spare_status[1]", "u_lane*.spare_status[2]", "u_lane*.spare_status[3]"]
+to     = ["u_config.read_data"]
+reason = "spare status bits 1 to 3 are tied low in the lanes in release 1.4; bit 0, CREDIT_WAIT, leaves a core_clk register and is timed"
+
+[[crossing]]
+scheme = "static"
 from   = ["scan_in"]
 to     = ["u_lane*.scan_in"]
 modes  = ["func"]

@@ -60,7 +60,8 @@ eco_connect $version_flop D $version_next
 # chains of buffers up to 400 um long. A core_clk copy from a spare flop
 # on each chain splits it into two legs of one cycle each. The flop's QN
 # gives the bit back in its own sense, with a spare inverter ahead of its
-# D input, and it joins the nearest scan chain of an ungated core_clk leaf.
+# D input or after its QN, and it joins the nearest scan chain of an
+# ungated core_clk leaf.
 
 # Buffers on a chain that starts at the driver of a net, each one the only
 # load of the net before it, in order from the source
@@ -103,8 +104,11 @@ proc chain_backward {net} {
 }
 
 # The copy after a buffer: every load of the buffer's output moves to the
-# copy's net
-proc chain_copy {cut name} {
+# copy's net. The flop has only QN, so a spare inverter stands before its
+# D input (where "before") or after its QN (where "after"); after keeps the
+# flop's state in the RTL register's own sense, which equivalence needs
+# where the copy's source is a lane's output pin.
+proc chain_copy {cut name inverter} {
   set cut_net [eco_net_of $cut Y]
   set loads {}
   foreach iterm [$cut_net getITerms] {
@@ -113,25 +117,33 @@ proc chain_copy {cut name} {
     }
   }
   lassign [eco_center $cut] cut_x cut_y
-  set inst [spare_nearest inv $cut_x $cut_y]
-  set copy_n [eco_gate $inst [list A $cut_net] Y ${name}_n]
+  set inv [spare_nearest inv $cut_x $cut_y]
   set flop [spare_nearest flop $cut_x $cut_y]
   lassign [eco_center $flop] flop_x flop_y
   lassign [chain_link u_core_clock_mux/u_mux $flop_x $flop_y] leaf previous next
-  set copy [eco_new_net ${name}_q]
-  eco_connect $flop D $copy_n
+  set flop_q [eco_new_net ${name}_q]
+  if {$inverter eq "before"} {
+    set copy_n [eco_gate $inv [list A $cut_net] Y ${name}_n]
+    eco_connect $flop D $copy_n
+    set copy $flop_q
+  } elseif {$inverter eq "after"} {
+    eco_connect $flop D $cut_net
+    set copy [eco_gate $inv [list A $flop_q] Y ${name}_copy]
+  } else {
+    eco_fail "inverter place $inverter is neither before nor after"
+  }
   eco_connect $flop CLK $leaf
   eco_connect $flop SI [eco_net_of $previous QN]
   eco_connect $flop SE [eco_net_of $next SE]
-  eco_connect $flop QN $copy
-  eco_connect $next SI $copy
+  eco_connect $flop QN $flop_q
+  eco_connect $next SI $flop_q
   set names {}
   foreach iterm $loads {
     eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $copy
     lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  puts "metal_eco: copy $name in [$flop getName] after [$cut getName], to [join $names {, }],\
-    on [$leaf getName], in the chain between [$previous getName] and [$next getName]"
+  puts "metal_eco: copy $name in [$flop getName] after [$cut getName], inverter [$inv getName] $inverter it,\
+    to [join $names {, }], on [$leaf getName], in the chain between [$previous getName] and [$next getName]"
 }
 
 # The status bit is copied after the buffer two thirds along its chain
@@ -148,7 +160,7 @@ foreach lane {0 1 2 3} {
   }
   set cut [expr {(2 * [llength $chain]) / 3}]
   puts "metal_eco: lane $lane status chain of [llength $chain] buffers"
-  chain_copy [lindex $chain $cut] lane${lane}_credit_wait
+  chain_copy [lindex $chain $cut] lane${lane}_credit_wait after
 
   set chain [chain_backward [eco_net_of $lane_inst "spare_control\[0\]"]]
   if {[llength $chain] == 0} {
@@ -156,7 +168,7 @@ foreach lane {0 1 2 3} {
   }
   set cut [expr {max(0, [llength $chain] - 1 - $::env(KOTO_CLEAR_TAIL))}]
   puts "metal_eco: lane $lane clear chain of [llength $chain] buffers"
-  chain_copy [lindex $chain $cut] lane${lane}_clear
+  chain_copy [lindex $chain $cut] lane${lane}_clear before
 }
 
 eco_write $out
