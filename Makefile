@@ -350,11 +350,11 @@ signoff: lane-views top-final
 # ------------------------------------------------------------
 # Layout pictures of the newest release for the README
 # ------------------------------------------------------------
-picture: $(SPARE)/final.done
-	KOTO_DEF=$(SPARE_FINAL)/koto_crd.def KOTO_IMAGE=doc/koto_crd.png KOTO_RESOLUTION=0.8 \
-	  KOTO_EXTRA_LEFS="$(RAM_LEF) $(SPARE_LANE_LEF)" \
+picture: $(METAL)/final.done $(METAL_LANE)/views.done
+	KOTO_DEF=$(METAL_FINAL)/koto_crd.def KOTO_IMAGE=doc/koto_crd.png KOTO_RESOLUTION=0.8 \
+	  KOTO_EXTRA_LEFS="$(RAM_LEF) $(METAL_LANE_LEF)" \
 	  $(call picture_script,flow/common/picture.tcl)
-	KOTO_DEF=$(SPARE_LANE_FINAL)/koto_lane.def KOTO_IMAGE=doc/koto_lane.png KOTO_RESOLUTION=0.25 \
+	KOTO_DEF=$(METAL_LANE_FINAL)/koto_lane.def KOTO_IMAGE=doc/koto_lane.png KOTO_RESOLUTION=0.25 \
 	  $(call picture_script,flow/common/picture.tcl)
 
 clean:
