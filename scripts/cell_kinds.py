@@ -24,6 +24,16 @@ KINDS = [
     ("launch group cells",      r"^(forward_delay_|launch_scan_buffer_|port_buffer_)"),
 ]
 
+# Functions by master, checked in order, for the second table. Spares are
+# counted apart, whatever their master.
+FUNCTIONS = [
+    ("buffers",       r"^(BUF|HB)"),
+    ("inverters",     r"^INV"),
+    ("flops",         r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)"),
+    ("clock gates",   r"^ICG"),
+    ("ties",          r"^TIE"),
+]
+
 
 def main():
     parser = argparse.ArgumentParser(description="Counts the placed cells of a DEF by kind, fill left out.")
@@ -36,6 +46,7 @@ def main():
     if not section:
         sys.exit(f"cell_kinds: no COMPONENTS section in {args.layout}")
     counts = collections.Counter()
+    functions = collections.Counter()
     fill = macros = 0
     entries = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section[2], flags=re.M)
     if len(entries) != int(section[1]):
@@ -53,6 +64,10 @@ def main():
             continue
         kind = next((kind for kind, pattern in KINDS if re.search(pattern, leaf)), "synthesized logic")
         counts[kind] += 1
+        if re.match(r"spare_c\d+_", leaf):
+            functions["spares"] += 1
+        else:
+            functions[next((kind for kind, pattern in FUNCTIONS if re.search(pattern, master)), "other logic")] += 1
 
     cells = sum(counts.values())
     print(f"{'kind':26s} {'cells':>7s}")
@@ -63,6 +78,10 @@ def main():
     print(f"{'fill and decap':26s} {fill:7d}")
     if args.synthesized:
         print(f"{'added to synthesis':26s} {cells - counts['tap and edge cells'] - args.synthesized:7d}")
+    print()
+    print(f"{'function, taps left out':26s} {'cells':>7s}")
+    for kind in [kind for kind, _ in FUNCTIONS] + ["other logic", "spares"]:
+        print(f"{kind:26s} {functions[kind]:7d}")
 
 
 if __name__ == "__main__":
