@@ -53,6 +53,24 @@ koto_crd_lp,setup_slack_ns,0.002002
 koto_crd_lp,synth_cells,14554
 koto_crd_lp,timed_endpoints,24354
 koto_crd_lp,wire_length_um,933364
+koto_crd_metal,bench_lane_throughput_pct,98.7
+koto_crd_metal,bench_read_latency_cycles,6
+koto_crd_metal,bench_workload_end_ns,2466
+koto_crd_metal,bench_workload_start_ns,995
+koto_crd_metal,cell_area_um2,5540.23
+koto_crd_metal,core_area_um2,102135
+koto_crd_metal,die_area_um2,104129
+koto_crd_metal,excepted_endpoints,2096
+koto_crd_metal,exceptions,21
+koto_crd_metal,hold_slack_ns,0.000291
+koto_crd_metal,max_delays_ns,0.3
+koto_crd_metal,multicycles,-1
+koto_crd_metal,period_ns,0.70922
+koto_crd_metal,power_mw,77.917
+koto_crd_metal,setup_slack_ns,0.000653
+koto_crd_metal,synth_cells,14748
+koto_crd_metal,timed_endpoints,24614
+koto_crd_metal,wire_length_um,947926
 koto_crd_spare,bench_lane_throughput_pct,98.7
 koto_crd_spare,bench_read_latency_cycles,6
 koto_crd_spare,bench_workload_end_ns,2466
@@ -89,6 +107,24 @@ koto_lane,setup_slack_ns,0.014696
 koto_lane,synth_cells,36790
 koto_lane,timed_endpoints,27053
 koto_lane,wire_length_um,191612
+koto_lane_metal,bench_lane_throughput_pct,98.7
+koto_lane_metal,bench_read_latency_cycles,6
+koto_lane_metal,bench_workload_end_ns,2466
+koto_lane_metal,bench_workload_start_ns,995
+koto_lane_metal,cell_area_um2,5970.28
+koto_lane_metal,core_area_um2,7790.36
+koto_lane_metal,die_area_um2,8176.32
+koto_lane_metal,excepted_endpoints,290
+koto_lane_metal,exceptions,15
+koto_lane_metal,hold_slack_ns,0.00514
+koto_lane_metal,max_delays_ns,1.00922
+koto_lane_metal,multicycles,-1
+koto_lane_metal,period_ns,0.70922
+koto_lane_metal,power_mw,10.3575
+koto_lane_metal,setup_slack_ns,0.014697
+koto_lane_metal,synth_cells,36823
+koto_lane_metal,timed_endpoints,27059
+koto_lane_metal,wire_length_um,197203
 koto_lane_spare,bench_lane_throughput_pct,98.7
 koto_lane_spare,bench_read_latency_cycles,6
 koto_lane_spare,bench_workload_end_ns,2466
