@@ -544,7 +544,8 @@ release 1.3's base.
      - +test=credits_wait of the patched testbench: a core reset alone
        and each lane's ret reset alone in mid-traffic, each followed by
        SPARE reads that must be 0, and a read in the first cycle after
-       each reset ends
+       each reset ends; make metal-bench-negative runs it on a copy of
+       the RTL without the loaded state, which must fail
    * - R24
      - A clear held at 1 through an interconnect write gap of some 140
        cycles would hide a stall.
@@ -554,7 +555,10 @@ release 1.3's base.
        flag; a stall that starts and ends while the clear is held, then
        SPARE read after its end (0, since the held clear acts once the
        stall has ended), and a stall that outlasts the clear (the flag
-       stays)
+       stays); make metal-bench-negative runs it on a copy of the RTL in
+       which the clear wins, which must fail. A stall wholly inside a held
+       clear is not remembered after it, as the function specifies; this
+       stays listed among the weaknesses
    * - R25
      - The locked testbench reads SPARE only with the lanes idle and
        expects ID version 2.
@@ -566,4 +570,6 @@ release 1.3's base.
        the bench twelve runs.
      - The patched testbench on the release's RTL and netlists in
        metal-lane-signoff-1 and metal-top-signoff-1 (bench, gatesim,
-       coverage), and its mutant check there
+       coverage) and its mutant check there (29 of 30 caught at each
+       level; the draw put no mutant in the new logic, so the spoiled
+       copies of make metal-bench-negative stand in for it)

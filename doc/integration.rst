@@ -23,7 +23,8 @@ M7, with the four lane partitions stacked along its east edge. The ports
 and registers are specified in the Koto-CRD interface, and the design,
 floorplan and budgets in the Koto-CRD datasheet. Releases 1.0 to 1.3 are
 signed off, release 1.3 being the tape-out base for changes in the metal
-layers (section 13), and the items still open are listed in section 11.
+layers (section 13), and release 1.4 the first such change, signed off
+as well; the items still open are listed in section 11.
 
 2 Pins
 ======
@@ -285,7 +286,14 @@ The figures that the SoC needs from the layouts of release 1.3 are listed
 below, each with the run that made it. The runs are recorded in the
 Koto-CRD runs document, sections 2.27 and 2.28, where release 1.0's
 figures also stand. Timing is at SS (0.63 V, 100 C) with the 5% derate
-unless marked.
+unless marked. For release 1.4 the flat timing, skew, insertion, power
+and IR figures below were read again (metal-top-signoff-1,
+metal-lane-signoff-1 and the flat timing of make metal-signoff) and are
+the same to 0.1 ps and 0.1 mW, except the top's IR drop on VDD, 0.810%
+(1.070% summed with the lane's). The window through the lanes' views was
+read as sign-off's worst margins, +0.3 ps early and +0.7 ps late at SS,
+as in release 1.3, and not lane by lane. The table of release 1.3
+against 1.4 is in the runs document, section 2.29.
 
 ===========================================  ==================================  ====================================
 Figure                                       Value                               Run

@@ -227,3 +227,40 @@ view-check-1.4: override NUM_CORES = 4
 view-check-1.4: $(HANDOFF_METAL_WORK)/sdc.done flow/common/view_check.tcl scripts/view_wrapper.py scripts/view_check.py
 	$(call view_check,$(HANDOFF_METAL),$(BUILD)/view_check-1.4,$(METAL)/constraints)
 
+
+# ------------------------------------------------------------
+# Negative cases of the credit wait runs
+# ------------------------------------------------------------
+# Each spoils a copy of the release's RTL as design review R23 or R24 warns
+# and runs +test=credits_wait on it, which must fail with its own message:
+# a clear that wins over the set, and a set without the loaded state.
+METAL_BENCH_NEGATIVE = $(METAL)/bench_negative
+METAL_TB_SOURCES     = $(addprefix $(METAL_SRC)/,tb/koto_bench_pkg.sv tb/koto_lane_receiver.sv tb/koto_crd_tb.sv)
+
+# $(call metal_bench_case,CASE,PATCH,MESSAGE)
+define metal_bench_case
+	@rm -rf $(METAL_BENCH_NEGATIVE)/$(1) && mkdir -p $(METAL_BENCH_NEGATIVE)/$(1)
+	cp -r $(METAL_SRC)/rtl $(METAL_BENCH_NEGATIVE)/$(1)/
+	patch -p1 -F0 --no-backup-if-mismatch -d $(METAL_BENCH_NEGATIVE)/$(1) < $(2)
+	$(call verilate,$(METAL_BENCH_NEGATIVE)/$(1)/verilator,$(subst $(METAL_SRC)/,$(METAL_BENCH_NEGATIVE)/$(1)/,$(METAL_BENCH_RTL)) \
+	  $(BENCH_CELLS) $(METAL_TB_SOURCES))
+	@$(METAL_BENCH_NEGATIVE)/$(1)/verilator/koto_crd_tb +verilator+quiet +test=credits_wait +period_ns=$(BENCH_PERIOD) \
+	  > $(METAL_BENCH_NEGATIVE)/$(1)/credits_wait.log 2>&1; \
+	last=$$(grep -v '^- ' $(METAL_BENCH_NEGATIVE)/$(1)/credits_wait.log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ]; then echo "$(1): passed, and must fail"; exit 1; fi; \
+	grep -m 1 "BENCH ERROR.*$(3)" $(METAL_BENCH_NEGATIVE)/$(1)/credits_wait.log \
+	  || { grep -m 3 "BENCH ERROR" $(METAL_BENCH_NEGATIVE)/$(1)/credits_wait.log; echo "$(1): failed without '$(3)'"; exit 1; }
+endef
+
+.PHONY: metal-bench-negative metal-bench-negative-clear metal-bench-negative-loaded
+
+metal-bench-negative: metal-bench-negative-clear metal-bench-negative-loaded
+	@echo "metal-bench-negative: both spoiled copies fail +test=credits_wait with their own messages"
+
+metal-bench-negative-clear: BENCH_TOP = koto_crd_tb
+metal-bench-negative-clear: $(METAL)/source.done metal/negative/clear_wins.patch
+	$(call metal_bench_case,clear_wins,metal/negative/clear_wins.patch,SPARE reads 00000000 with lane 0 stalled and its clear at 1)
+
+metal-bench-negative-loaded: BENCH_TOP = koto_crd_tb
+metal-bench-negative-loaded: $(METAL)/source.done metal/negative/no_loaded.patch
+	$(call metal_bench_case,no_loaded,metal/negative/no_loaded.patch,SPARE reads)

@@ -12,8 +12,9 @@ partition `koto_lane`, hardened once and placed four times, and the top
 
 <img src="doc/koto_crd.png" alt="Routed top level" width="240"> <img src="doc/koto_lane.png" alt="Routed lane" width="120">
 
-The pictures show release 1.3's routed top of run spare-top-5 and routed
-lane of run spare-lane-6, made by `make picture`: the four lanes along the
+The pictures show release 1.4's routed top of run metal-top-5 and routed
+lane of run metal-lane-3, made by `make picture` (release 1.3's layouts
+with the changed nets of a metal-only change): the four lanes along the
 east edge beside the strip of port buffers, the SRAM field of four columns
 of eight macros facing two pin channels, and the crossbar column between
 the field and the lanes.
@@ -29,6 +30,7 @@ release stays buildable by its own targets.
 | 1.1 | cf1e6bb | STATUS.ERROR and ID version 2, by an ECO on 1.0's routed top | eco-signoff-1, eco-release-1 | signed off |
 | 1.2 | f868ff6 | fill port's data stages clock-gated, top laid out anew (78.9 mW against 84.3 mW) | lp-signoff-3, lp-release-1 | signed off |
 | 1.3 | 774db5d | spare cells at both levels and the SPARE register path, lane and top laid out anew | spare-lane-signoff-3, spare-top-signoff-3, spare-lane-release-1, spare-top-release-1 | signed off |
+| 1.4 | 53e1d1d | CREDIT_WAIT a lane and ID version 3, a change in the metal layers alone on 1.3's routed lane and top | metal-lane-signoff-1, metal-top-signoff-1, metal-lane-release-1, metal-top-release-1 | signed off |
 
 Release 1.3 is the tape-out base for changes in the metal layers alone
 (specification, section 9). It takes release 1.2's RTL with `spare/rtl.patch`,
@@ -38,34 +40,48 @@ lane, and places clusters of spare cells over both levels inside release
 The comparisons between releases and the figures of earlier releases are
 in the runs document, section 2.26.
 
+Release 1.4 is the first change in the metal and via layers alone on
+release 1.3's base (specification, section 10). Each lane gains a
+CREDIT_WAIT flag, set when the lane would start a burst but for a credit
+count of 0, read in SPARE bit 4N and cleared through SPARE bit 4N, and ID
+reads version 3. It uses 15 spares in each lane and 18 in the top; every
+cell of release 1.3 keeps its master and place at both levels, and only
+the changed nets (33 in a lane, 59 in the top) differ in the metal. Its
+RTL is release 1.3's sources with `metal/rtl.patch`, and its bench adds
+`metal/tb.patch`. Two rebuilds from empty build folders give the same
+final DEFs (runs document, section 2.29).
+
 ## Targets
 
-The targets of the specification are listed below against release 1.3's
-figures, from `make spare-signoff` in a clean checkout at commit
-774db5d. Skew is the spread of the late clock arrivals in a group at
-one corner.
+The targets of the specification are listed below against release 1.4's
+figures, from `make metal-signoff SIGNOFF_FLAGS=--record` in a clean
+checkout at commit 53e1d1d (runs metal-lane-signoff-1, metal-top-signoff-1
+and the release's own checks). Skew is the spread of the late clock
+arrivals in a group at one corner. Release 1.3's table is in the runs
+document, section 2.29, with a table of 1.3 against 1.4.
 
 | Target | Limit | koto_lane | koto_crd and across the levels | Run |
 |---|---|---|---|---|
-| Setup at SS | 0 ps or more | +14.7 ps | +0.7 ps; flat across both levels +11.8 ps | spare-lane-signoff-3, spare-top-signoff-3, flat timing |
-| Hold at SS and FF | 0 ps or more | +13.3 ps SS, +8.9 ps FF; shift +5.1 ps FF | +0.3 ps SS, +9.1 ps FF; shift +9.1 ps FF; flat +10.9 ps SS | spare-lane-signoff-3, spare-top-signoff-3, flat timing |
-| Uncertainty | setup 20 ps core_clk, 40 ps cfg_clk; hold 8 ps | in the SDC | in the SDC | spare-lane-signoff-3, spare-top-signoff-3 |
-| core_clk skew in a partition | 60 ps | 10.4 ps | 45.7 ps SS, 44.3 ps FF | flat timing |
+| Setup at SS | 0 ps or more | +14.7 ps | +0.7 ps; flat across both levels +11.8 ps; status and clear legs +59.6 ps or more | metal-lane-signoff-1, metal-top-signoff-1, flat timing, metal-top-5 |
+| Hold at SS and FF | 0 ps or more | +13.3 ps SS, +8.3 ps FF; shift +5.1 ps FF | +0.3 ps SS, +9.1 ps FF; shift +9.1 ps FF; flat +10.9 ps SS | metal-lane-signoff-1, metal-top-signoff-1, flat timing |
+| Uncertainty | setup 20 ps core_clk, 40 ps cfg_clk; hold 8 ps | in the SDC | in the SDC | metal-lane-signoff-1, metal-top-signoff-1 |
+| core_clk skew in a partition | 60 ps | 10.3 ps | 45.7 ps SS, 44.3 ps FF | flat timing |
 | core_clk skew across levels | 120 ps | | 54.5 ps SS, 69.4 ps FF | flat timing |
 | Insertion delay | 640 ps to any flop or fwd_clk pin | flops 238.7 ps from the lane's pin | flops at most 446.1 ps, fwd_clk at most 531.7 ps | flat timing |
-| Lane launch window | ±35 ps at SS and FF | -21.8 to +20.0 ps SS, lane alone | flat -16.1 to +22.2 ps SS, -9.1 to +14.6 ps FF; margins through the lanes' views +0.29 to +0.57 ps early, +0.65 to +1.17 ps late SS, +11.5 to +11.8 ps early, +13.2 to +14.0 ps late FF | spare-lane-6, launch window, spare-top-signoff-3 |
+| Lane launch window | ±35 ps at SS and FF | -21.8 to +20.0 ps SS, lane alone | flat -16.1 to +22.2 ps SS, -9.1 to +14.6 ps FF; through the lanes' views setup +0.7 ps, hold +0.3 ps at SS, as in release 1.3 | metal-lane-3, launch window, metal-top-signoff-1 |
 | SLVT share | 32% of cells | 3.85% | 29.00% top, 9.03% whole design | SLVT share |
-| Read latency without contention | 7 cycles | 6 cycles | | spare-top-signoff-3, bench +test=latency |
-| Sustained throughput, fill one beat in four | 90% of peak a lane | 98.7% (lowest lane) | | spare-top-signoff-3, bench +test=workload |
-| Static IR drop | 3% a rail (1.0% lane, 2.0% top) | 0.260% VDD, 0.325% VSS | 0.797% VDD, 0.759% VSS; summed 1.057% VDD, 1.084% VSS | spare-lane-signoff-3, spare-top-signoff-3, IR sum |
-| Partition utilization | 72% at the start | 72.1% at the floorplan, 76.6% routed | | partition report |
-| Channels and outline | 10 um; 8,177 um2 lane, 104,130 um2 top | release 1.0's outline, frozen | channels 5.0 um; release 1.0's frame and lane places, frozen | spare-lane-signoff-3, spare-top-signoff-3, partition report |
-| Cells | about 66,000 a lane, 30,000 top (estimates) | 37,040 synthesized, 40,520 placed, of them 504 spares | 14,716 synthesized, 42,031 placed, of them 658 spares | spare-lane-signoff-3, spare-top-signoff-3, spare report |
-| Power on the workload | at most 80 mW, from release 1.2 | 10.35 mW | 77.9 mW | spare-top-signoff-3 |
-| Spare reach, each kind | 20 um lane, 45 um top | 17.3 um | 44.6 um | spare report |
+| Read latency without contention | 7 cycles | 6 cycles | | metal-top-signoff-1, bench +test=latency |
+| Sustained throughput, fill one beat in four | 90% of peak a lane | 98.7% (lowest lane) | | metal-top-signoff-1, bench +test=workload |
+| Static IR drop | 3% a rail (1.0% lane, 2.0% top) | 0.260% VDD, 0.325% VSS | 0.810% VDD, 0.759% VSS; summed 1.070% VDD, 1.084% VSS | metal-lane-signoff-1, metal-top-signoff-1, IR sum |
+| Partition utilization | 72% at the start | 76.6% routed, release 1.3's cells | | partition report |
+| Channels and outline | 10 um; 8,177 um2 lane, 104,130 um2 top | release 1.3's layout, base layers frozen | channels 5.0 um; release 1.3's base layers, frozen | metal-lane-signoff-1, metal-top-signoff-1, partition report |
+| Cells | about 66,000 a lane, 30,000 top (estimates) | 36,823 synthesized, 40,520 placed, 15 spares used | 14,748 synthesized, 42,031 placed, 18 spares used | metal-lane-signoff-1, metal-top-signoff-1, spare report |
+| Power on the workload | at most 80 mW | 10.36 mW | 77.9 mW | metal-top-signoff-1 |
+| Spare reach on the spares left, each kind | 20 um lane, 45 um top | 19.1 um | 44.6 um | spare report |
 
 Each lane's launch window at SS and FF, flat and through the lanes' views,
-is listed in the runs document, section 2.28.
+and each leg of the status and clear paths are listed in the runs
+document, section 2.29.
 
 ## Building and testing
 
@@ -83,6 +99,12 @@ layout, with their flow checks and the spare reports. Release 1.2's top is
 left out, since release 1.3 lays the top out anew in the same way and
 supersedes it; its lock, design and bench checks and its fill port bench
 stay. Release 1.3's spare path bench and its negative case run there too.
+For release 1.4, CI runs its lock, design and bench checks at both levels
+with its spare path bench, its two ECO stages on release 1.3's routed
+lane and top, the flow checks of both changed layouts, the spare reports
+with the used spares, the net comparisons with their negative cases, and
+the sign-off command's equivalence check of both levels (`signoff run
+--only equiv`).
 `.ci/run` in a fresh clone with an empty HOME passed 19 of 19 steps in
 1,102 s at commit 774db5d, beside the clean sign-off runs, and in 811 s
 at commit 714cd75 (runs document, section 2.28).
@@ -90,7 +112,8 @@ at commit 714cd75 (runs document, section 2.28).
 The main targets are listed below. Each sign-off target rebuilds its
 release from the checkout and runs the whole sign-off and the project's
 own checks. The sign-off targets of releases 1.1 to 1.3 start from
-release 1.0's databases, so they follow `make signoff`.
+release 1.0's databases, so they follow `make signoff`; release 1.4's
+starts from release 1.3's routed databases, which it builds first.
 
 | Release | Sign-off | Benches | Views | Negative cases |
 |---|---|---|---|---|
@@ -98,6 +121,7 @@ release 1.0's databases, so they follow `make signoff`.
 | 1.1 | `make eco-signoff` | `make eco-bench` | `make handoff-1.1`, `make view-check-1.1` | `eco-bench-negative` |
 | 1.2 | `make lp-signoff` | `make lp-bench`, `make lp-fill-bench` | `make handoff-1.2`, `make view-check-1.2` | `lp-fill-bench-negative`, `lp-checks-negative` |
 | 1.3 | `make spare-signoff` | `make spare-bench`, `make spare-unit-bench` | `make handoff-1.3`, `make view-check-1.3` | `spare-report-negative` |
+| 1.4 | `make metal-signoff` | `make metal-bench`, `make metal-unit-bench` | `make handoff-1.4`, `make view-check-1.4` | `metal-compare-negative`, `metal-spare-negative` |
 
 `make spare-signoff` runs every own check on both new levels, the spare
 report of each level (`scripts/spare_report.py`) among them. Other
@@ -111,8 +135,8 @@ ASAP7 platform, Verilator and Python 3.
 ## Open items and weaknesses
 
 The items below are open or weak. Those of releases 1.0 to 1.2 are given
-in full in the runs document, section 2.26, and those of release 1.3 in
-sections 2.27 and 2.28.
+in full in the runs document, section 2.26, those of release 1.3 in
+sections 2.27 and 2.28, and those of release 1.4 in section 2.29.
 
 - The window through the lanes' views is the tightest target. Sign-off
   gives it +0.29 to +0.57 ps on the early side and +0.65 to +1.17 ps on
@@ -149,13 +173,46 @@ sections 2.27 and 2.28.
 - In release 1.3 nothing in a lane reads spare_control and SPARE reads 0,
   so the spare path is seen only by its own bench at the lane's pins. That
   bench runs on the RTL, outside sign-off, whose mutant runs flatten the
-  pins away, and no mutant of sign-off's draw can reach the path.
+  pins away, and no mutant of sign-off's draw can reach the path. Release
+  1.4 closes this for bit 4N: its patched testbench (+test=credits_wait)
+  sets, reads and clears CREDIT_WAIT through SPARE on the RTL and on both
+  levels' netlists in sign-off (bench, gatesim and coverage of
+  metal-lane-signoff-1 and metal-top-signoff-1). Sign-off's mutant draw
+  put no mutant in the new logic in either run (their mutants.csv), so
+  the bench's catch of faults there was seen only on the hand-spoiled RTL
+  copies of its first writing, not by sign-off. Bits 1 to 3 are still
+  seen only by the spare path bench on the RTL.
 - The top has 47 clusters where the plan gave about 40, since the east
   strip's port buffers needed a column of their own, and its farthest
   logic cell is 44.6 um from a spare of each kind against 45 um.
 - Release 1.3's lane keeps release 1.0's constraints on its ret reset
-  synchronizer's first stage, listed with its reason; timing it at its
-  cause was not tried.
+  synchronizer's first stage, listed with its reason. Release 1.4's lane
+  times it at its cause with a constraint change only, and meets it.
 - The spare control bits clear 8 core_clk cycles after the configuration
   reset is asserted just after a cfg_clk edge, exactly the bound that the
-  interface gives.
+  interface gives; in release 1.4 bit 4N clears one cycle later, within
+  the interface's bound of 9, which the spare path bench holds it to.
+- CREDIT_WAIT follows the specification's clear: while the clear is held
+  at 1 the flag is cleared at every edge that does not set it, so a stall
+  that begins and ends inside a held clear is not remembered once it
+  ends (design review R24). Software should write the clear as 1 and then
+  0 at once, as the testbench does.
+- The spares left keep the reach, but with little to spare: 19.1 um
+  against 20 um for buffers in the lane, and 44.6 um against 45 um in the
+  top. The lane's ECO passed over 13 nearer spares for that reason, and a
+  later change may find the buffers and AOI22s near the lane's spare pins
+  unusable.
+- Each further bit of SPARE on the same routes needs a core_clk copy of
+  its own at the top, as bit 4N has (design review R21), and one more
+  cycle of latency.
+- The timing of each leg of the status and clear paths in the runs
+  document comes from the flow's own timing session with the lanes'
+  views; sign-off times them among all paths and passes, but does not
+  list them apart.
+- The project's own equivalence target for release 1.4 (`make
+  metal-equiv`) ended undecided on the lane in its one try, after 2,276 s.
+  Equivalence of both levels is the sign-off command's check, in sign-off
+  and in CI.
+- The flow's own extraction reads the top's window -0.4 and -0.9 ps at SS
+  in release 1.4 as in 1.3; both are listed in `tb/pending` for
+  koto_crd_metal as well.
