@@ -263,4 +263,4 @@ metal-bench-negative-clear: $(METAL)/source.done metal/negative/clear_wins.patch
 
 metal-bench-negative-loaded: BENCH_TOP = koto_crd_tb
 metal-bench-negative-loaded: $(METAL)/source.done metal/negative/no_loaded.patch
-	$(call metal_bench_case,no_loaded,metal/negative/no_loaded.patch,SPARE reads)
+	$(call metal_bench_case,no_loaded,metal/negative/no_loaded.patch,SPARE reads 00000001 with lane traffic after the ret reset of lane 0)

@@ -107,7 +107,11 @@ the sign-off command's equivalence check of both levels (`signoff run
 --only equiv`).
 `.ci/run` in a fresh clone with an empty HOME passed 19 of 19 steps in
 1,102 s at commit 774db5d, beside the clean sign-off runs, and in 811 s
-at commit 714cd75 (runs document, section 2.28).
+at commit 714cd75 (runs document, section 2.28). Release 1.4's CI jobs
+were run alone (lock, design and bench checks of both levels in 471 s,
+equivalence of both in 127 s, the ECO stages in about 2 minutes), but no
+whole `.ci/run` was made at release 1.4's commit, so the wall time of CI
+with them is not measured (runs document, section 2.29).
 
 The main targets are listed below. Each sign-off target rebuilds its
 release from the checkout and runs the whole sign-off and the project's
