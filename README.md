@@ -220,3 +220,8 @@ sections 2.27 and 2.28, and those of release 1.4 in section 2.29.
 - The flow's own extraction reads the top's window -0.4 and -0.9 ps at SS
   in release 1.4 as in 1.3; both are listed in `tb/pending` for
   koto_crd_metal as well.
+- For release 1.4, `make signoff` and `make spare-signoff` were run again
+  from clean checkouts and passed as before; `make eco-signoff` and `make
+  lp-signoff` were not run again, and no whole `.ci/run` was made at the
+  release's commit, so CI's wall time with release 1.4's jobs is not
+  measured against the 30-minute aim.
