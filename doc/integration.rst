@@ -218,8 +218,9 @@ Reset              Effect seen by the SoC
 =================  ===================================================================
 core_rst_n         fill_ready falls at once and rises two or three core_clk edges
                    after release. The slab and the registers keep their content.
-                   Every lane sets STATUS.WAIT_RET and sends nothing until its
-                   laneN_ret_rst_n has been asserted.
+                   Every lane stops sending within a few core_clk edges, sets
+                   STATUS.WAIT_RET and sends nothing more until a ret reset counts
+                   for it.
 cfg_rst_n          The AXI4-Lite readies and valids fall at once and a transfer in
                    progress is dropped. The registers take their reset values, so
                    ENABLE is cleared and every lane stops after its burst in progress.
@@ -229,10 +230,13 @@ laneN_ret_rst_n    Lane N stops sending at once, mid-burst if need be, and sends
 =================  ===================================================================
 
 The FFT cluster must hold its credit count for a lane at 0 while that
-lane's ret reset is asserted and must drop a partial burst that the reset
-cuts off. After a core reset alone a lane cannot know how many bursts the
-FFT cluster still holds, so the SoC should reset the credit link whenever
-it resets the core. STATUS.WAIT_RET shows which lanes still wait for it.
+lane's ret reset is asserted and must drop a partial burst that a ret
+reset or a core reset cuts off. After a core reset alone a lane cannot know
+how many bursts the FFT cluster still holds, so the SoC should reset the
+credit link, and with it the cluster's end, whenever it resets the core.
+Which ret reset counts for a lane after a core reset is given in the
+Koto-CRD interface, section 5.3. STATUS.WAIT_RET shows which lanes still
+wait for one.
 
 8 Power grid
 ============

@@ -115,17 +115,19 @@ held, the register is updated at the next rising edge of cfg_clk, and
 s_axi_bvalid rises at that same edge. s_axi_awready and s_axi_wready are 0
 from the edge that accepts their channel until the edge at which the
 response is taken. A read address is accepted when s_axi_rvalid is 0, and
-s_axi_rvalid rises at the next edge. A read returns the register as it
-stood just before the edge that accepted its address. A write that updates
-a register at the same edge at which a read of that register is accepted
-is therefore not seen by that read.
+s_axi_rvalid rises at the edge that accepts the read address. A read
+returns the register as it stood just before that edge. A write that
+updates a register at the same edge at which a read of that register is
+accepted is therefore not seen by that read.
 
 Writes to read-only or unused addresses are ignored and answered OKAY.
 Reads of unused addresses return 0. All five ready and valid outputs of the
 slave (s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid and
 s_axi_rvalid) fall as soon as cfg_rst_n falls, and a transfer in progress
 at that moment is dropped. The readies rise after the second or third
-rising edge of cfg_clk after cfg_rst_n rises.
+rising edge of cfg_clk after cfg_rst_n rises. A master may hold a request
+valid through cfg_rst_n, and it is taken at the first edge at which its
+ready is 1 again.
 
 2.3 Lane outputs
 ----------------
@@ -234,7 +236,7 @@ The fields are defined below.
   when it is cleared (section 5.2).
 - BUSY is 1 while the lane runs or stops. DONE is 1 when the lane has
   sent its whole sweep, until ENABLE is cleared. WAIT_RET is 1 from a core
-  reset until the lane's laneN_ret_rst_n has been asserted.
+  reset until a ret reset counts for the lane (section 5.3).
 - FIRST_BLOCK and BLOCK_COUNT select the range blocks that lane N reads.
   The lane reads range block (FIRST_BLOCK + k) mod R for k from 0 to
   BLOCK_COUNT - 1. A BLOCK_COUNT of 0 ends the sweep at once.
@@ -337,11 +339,12 @@ c0 + 4h + s. laneN_out_frame[0] is 1 on the first beat of every burst.
 laneN_out_frame[1] is 1 on the first beat of the first burst of each range
 block's chirps, that is the group with c0 = 0.
 
-A malformed block still gives 16 values. Once a codeword
-is longer than 33 bits, or runs past bit 0 of the block, it and every
-later codeword of the block are emitted as 0. A well-formed codeword whose
-restored value does not fit 16 bits is emitted as 0, and the next codeword
-is decoded normally. Each malformed block adds one to MALFORMED.
+A block is malformed, and adds one to MALFORMED, when any of its
+codewords is too long, runs past bit 0 or restores outside 16 bits. A
+malformed block still gives 16 values. Once a codeword is longer than 33
+bits, or runs past bit 0 of the block, it and every later codeword of the
+block are emitted as 0. A codeword whose restored value does not fit 16
+bits is emitted as 0, and the next codeword is decoded normally.
 
 5 Ordering and concurrency
 ==========================
@@ -357,8 +360,9 @@ Case                                                  Outcome
 Fill beat and lane read reach one bank pair at once   The write goes first, and the read returns the new block.
 Fill of a block that a running lane is about to read  Order is free at the ports. The read returns either
                                                       the old or the new block, always whole.
-Fill before the lane starts                           Every beat transferred before the CONTROL write
-                                                      that starts the lane is read as written.
+Fill before the lane starts                           Every beat transferred up to the edge that raises
+                                                      s_axi_bvalid for the CONTROL write that starts
+                                                      the lane is read as written.
 Two lanes read one bank pair at once                  Round-robin among the lanes, both return the same
                                                       block, and the order between them is free.
 Two fill beats to one address                         The later beat wins.
@@ -395,12 +399,17 @@ The effect of each reset asserted alone is listed below.
 Reset              Effect
 =================  ====================================================================
 core_rst_n         fill_ready falls at once. Request queues, arbiter, decoders, tiles,
-                   launch registers and credit counts are cleared. The slab and the
-                   registers keep their content. Every lane sets WAIT_RET and sends
-                   nothing until its laneN_ret_rst_n has been asserted, since the
-                   number of bursts still held by the FFT cluster is unknown.
+                   launch registers and credit counts are cleared. A lane may launch
+                   beats, and begin a burst, up to the fifth rising edge of core_clk
+                   after core_rst_n falls, and its outputs are 0 from the sixth. The
+                   slab and the registers keep their content. Every lane sets
+                   WAIT_RET and sends nothing more until a ret reset counts for it,
+                   since the number of bursts still held by the FFT cluster is
+                   unknown.
 cfg_rst_n          The AXI4-Lite slave goes idle at once and the registers take their
                    reset values. ENABLE is cleared, so every lane stops as in 5.2.
+                   No lane begins a burst after the 11th rising edge of core_clk
+                   after cfg_rst_n falls.
 laneN_ret_rst_n    Lane N stops sending at once, mid-burst if need be, and keeps its
                    tiles. At release its credit count loads from INIT_CREDITS if the
                    lane is running, or at its next start, and the burst in progress is
@@ -409,10 +418,12 @@ laneN_ret_rst_n    Lane N stops sending at once, mid-burst if need be, and keeps
 
 While laneN_ret_rst_n is asserted, laneN_credit is read as 0 even if
 laneN_ret_clk is stopped. A ret reset counts for the lane when it is
-asserted after a core reset begins or overlaps its start, whichever of the
-two is released first. The minimum pulse widths of section 1 make the
-power-up resets overlap. After core and ret resets in any order, the lane's
-credit count loads at its first start.
+still asserted at the fourth rising edge of core_clk after core_rst_n
+falls, or is asserted later, in whatever order the two are released. One
+released before that edge does not count, and the lane waits for another.
+The minimum pulse widths of section 1 make every power-up ret reset count.
+After core and ret resets in any order, the lane's credit count loads at
+its first start.
 
 SPARE_CONTROL is cleared by cfg_rst_n with the other registers, and the 0
 reaches every lane's spare_control pins two core_clk cycles after the
@@ -426,13 +437,13 @@ the pins are unknown.
 CREDIT_WAIT resets as follows.
 
 - A core reset clears every lane's flag at the first core_clk edge of the
-  lane's core reset. The lane's reset register falls at the third
-  core_clk edge after core_rst_n is asserted (after the top's core reset
-  register and its lane reset register), the flag clears at the fourth,
-  and the status copy holds 0 from the fifth, so a read of SPARE whose
-  address is accepted at the sixth edge of the reset or later, and in the
-  first cycle after the reset ends, returns 0 in every bit 4N. (The
-  testbench reads after the eighth edge.)
+  lane's core reset. The lane's reset register falls at the fifth core_clk
+  edge after core_rst_n is asserted, behind the two synchronizer stages,
+  the top's core reset register and its lane reset register. The flag
+  clears at the sixth edge and the status copy holds 0 from the seventh,
+  so a read of SPARE whose address is accepted at the eighth edge of the
+  reset or later, and in the first cycle after the reset ends, returns 0
+  in every bit 4N.
 - A ret reset of lane N alone, and a cfg reset alone, leave the flag as it
   was; a cfg reset clears SPARE_CONTROL and with it any clear that was
   held.

@@ -307,11 +307,11 @@ RTL freeze.
 Restore takes the value field of each codeword, subtracts 2^k, applies the
 inverse sign map and shifts left by the exponent. A value that does not fit
 16 bits is emitted as 0 and flagged, and decoding goes on. A codeword that
-is too long or runs past the payload is emitted as 0 together with every
-later codeword of the block. Each flagged block adds one to the lane's
-MALFORMED count. The decoders emit codeword index 0 to 15 one a cycle, with
-a fixed pipeline latency, and all hold together when the corner turn stalls
-them.
+is too long or runs past the payload is flagged and emitted as 0 together
+with every later codeword of the block. A block with any flagged codeword
+adds one to the lane's MALFORMED count. The decoders emit codeword index 0
+to 15 one a cycle, with a fixed pipeline latency, and all hold together
+when the corner turn stalls them.
 
 5.5 Corner turn
 ---------------
@@ -452,9 +452,9 @@ laneN_ret_rst_n    ret_clk and core_clk,  clears the credit capture         stop
 =================  =====================  ================================  ============================================
 
 The lane's rst_n is the top's synchronous copy of core_rst_n registered
-once more at the top and again at the lane's pin. A lane therefore leaves
-reset after the top, and no request reaches a queue that is still in
-reset. The synchronous copy reaches the fill path no earlier than the
+twice more at the top, in its core reset register and its lane reset
+register, and again at the lane's pin. A lane therefore leaves reset after
+the top, and no request reaches a queue that is still in reset. The synchronous copy reaches the fill path no earlier than the
 second edge after core_rst_n falls, so a beat already transferred is still
 written. The port-visible effect of each reset alone is given in the
 Koto-CRD interface, section 5.3.
@@ -464,10 +464,12 @@ holds. A lane therefore sends nothing after a core reset until its
 credit-link reset has run, which returns both ends to a known count. The
 lane keeps a flag, ret_seen, on core_clk without a reset. It is set in
 every cycle in which the core_clk copy of the ret reset is asserted. It is
-cleared only in the first cycle of a core reset, found by comparing rst_n
-with a registered copy that itself has no reset, and a set in the same
-cycle wins. A ret reset that is asserted in or after the first cycle of a
-core reset therefore counts, in whatever order the two are released.
+cleared only in the first cycle of the lane's core reset, the cycle after
+the fifth rising edge of core_clk after core_rst_n falls, found by
+comparing rst_n with a registered copy that itself has no reset, and a set
+in the same cycle wins. A ret reset whose core_clk copy is asserted in or
+after that cycle therefore counts, in whatever order the two are released.
+The rule at the ports is given in the Koto-CRD interface, section 5.3.
 STATUS.WAIT_RET shows the inverse of ret_seen.
 
 The credit count loads from INIT_CREDITS when a load is pending, no ret
