@@ -34,6 +34,7 @@ include tools/tools.mk
 -include flow/metal.mk
 -include flow/metal_checks.mk
 -include flow/metal_signoff.mk
+-include flow/link.mk
 
 # ------------------------------------------------------------
 # Lint
