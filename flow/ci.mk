@@ -9,6 +9,31 @@ FLOW_CHECKS ?= $(BUILD)
 PENDING     ?= tb/pending
 
 # ------------------------------------------------------------
+# Timing sessions
+# ------------------------------------------------------------
+# A shell command that writes a level's figures, one session a mode and
+# corner, and stops at the first session that fails. The functional mode
+# is timed at SS and FF with the layout checks, and the shift mode gives
+# setup at SS and hold at SS and FF. SPEF may be empty, and the routed
+# stages are then extracted in each session.
+# $(call flow_sessions,LEVEL,ODB,STAGE,SPEF,FUNC SDC,SHIFT SDC,LIBRARIES with CORNER,DRC REPORT,FIGURES)
+define flow_sessions
+spef=$(strip $(4)); \
+for mode in func shift; do \
+  sdc=$(strip $(5)); [ $$mode = func ] || sdc=$(strip $(6)); \
+  for corner in slow fast; do \
+    start=$$(date +%s); \
+    env KOTO_ODB=$(strip $(2)) KOTO_STAGE=$(strip $(3)) $${spef:+KOTO_SPEF=$$spef} KOTO_MODE=$$mode KOTO_SDC=$$sdc \
+      KOTO_CORNER=$$corner KOTO_EXTRA_LIBS="$(strip $(subst CORNER,$$corner,$(7)))" KOTO_OUT=$(strip $(9)) \
+      KOTO_DRC_REPORT=$(strip $(8)) \
+      $(call layout_script,flow/common/flow_checks.tcl) > $(strip $(9))/$${mode}_$$corner.log 2>&1 \
+      || { echo "$(strip $(1)): $$mode session at $$corner failed"; tail -20 $(strip $(9))/$${mode}_$$corner.log; exit 1; }; \
+    echo "$(strip $(1)): $$mode mode at $$corner timed in $$(( $$(date +%s) - start )) s"; \
+  done; \
+done
+endef
+
+# ------------------------------------------------------------
 # Figures of the last stage reached
 # ------------------------------------------------------------
 # A stage counts only if its .done is there and every input in its stamp,
@@ -19,7 +44,7 @@ PENDING     ?= tb/pending
 # A stage that fails after its stamp changes keeps the .done and database
 # of its last good run, and these still count, so that failure shows only
 # in the flow's own step.
-# $(call flow_figures,LEVEL,SDC,LIBRARIES with CORNER for slow or fast)
+# $(call flow_figures,LEVEL,FUNC SDC,SHIFT SDC,LIBRARIES with CORNER for slow or fast)
 define flow_figures
 	@mkdir -p $(FLOW_CHECKS)/$(1)/flow_checks
 	@-results=$(call layout_results,$(1)); stamps=$(BUILD)/$(1); odb=; stage=; \
@@ -37,14 +62,9 @@ define flow_figures
 	done; \
 	if [ -z "$$odb" ]; then echo "$(1) has no placed layout from the current inputs in $$results"; exit 1; fi; \
 	echo "$(1): checking $$odb"; \
-	spef=; [ $$stage = final ] && spef="KOTO_SPEF=$$results/6_final.spef"; \
-	for corner in slow fast; do \
-	  env KOTO_ODB=$$odb KOTO_STAGE=$$stage $$spef KOTO_SDC=$(2) KOTO_CORNER=$$corner \
-	    KOTO_EXTRA_LIBS="$(subst CORNER,$$corner,$(3))" KOTO_OUT=$(FLOW_CHECKS)/$(1)/flow_checks \
-	    KOTO_DRC_REPORT=$(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt \
-	    $(call layout_script,flow/common/flow_checks.tcl) > $(FLOW_CHECKS)/$(1)/flow_checks/$$corner.log 2>&1 \
-	    || { tail -20 $(FLOW_CHECKS)/$(1)/flow_checks/$$corner.log; exit 1; }; \
-	done
+	final_spef=; [ $$stage = final ] && final_spef=$$results/6_final.spef; \
+	drc=$(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt; \
+	$(call flow_sessions,$(1),$$odb,$$stage,$$final_spef,$(2),$(3),$(4),$$drc,$(FLOW_CHECKS)/$(1)/flow_checks)
 endef
 
 # ------------------------------------------------------------
@@ -57,12 +77,13 @@ LANE_FIGURES = $(FLOW_CHECKS)/koto_lane/flow_checks
 TOP_FIGURES  = $(FLOW_CHECKS)/koto_crd/flow_checks
 
 lane-flow-figures:
-	@rm -f $(LANE_FIGURES)/figures_*.tsv
-	$(call flow_figures,koto_lane,$(SYNTH_SDC_koto_lane),)
+	@rm -f $(LANE_FIGURES)/*figures_*.tsv
+	$(call flow_figures,koto_lane,$(SYNTH_SDC_koto_lane),constraints/koto_lane.shift.sdc,)
 
 top-flow-figures:
-	@rm -f $(TOP_FIGURES)/figures_*.tsv
-	$(call flow_figures,koto_crd,$(SYNTH_SDC_koto_crd),$(LANE_VIEWS_TOP)/koto_lane_CORNER.lib $(RAM_LIB))
+	@rm -f $(TOP_FIGURES)/*figures_*.tsv
+	$(call flow_figures,koto_crd,$(SYNTH_SDC_koto_crd),constraints/koto_crd.shift.sdc,\
+	  $(LANE_VIEWS_TOP)/koto_lane_CORNER.lib $(RAM_LIB))
 
 lane-flow-check: lane-flow-figures
 	$(PYTHON) scripts/check_flow.py --pending $(PENDING) --level koto_lane $(LANE_FIGURES)

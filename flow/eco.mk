@@ -248,12 +248,8 @@ ECO_FIGURES = $(ECO)/flow_checks
 
 eco-flow-check: $(ECO)/final.done
 	@rm -rf $(ECO_FIGURES) && mkdir -p $(ECO_FIGURES)
-	for corner in slow fast; do \
-	  KOTO_ODB=$(ECO_RUN)/6_final.odb KOTO_STAGE=final KOTO_SPEF=$(ECO_RUN)/6_final.spef KOTO_SDC=$(SYNTH_SDC_koto_crd) \
-	    KOTO_CORNER=$$corner KOTO_EXTRA_LIBS="$(LANE_VIEWS_TOP)/koto_lane_$$corner.lib $(RAM_LIB)" KOTO_OUT=$(ECO_FIGURES) \
-	    KOTO_DRC_REPORT=$(ECO)/layout/eco_route_drc.rpt \
-	    $(call layout_script,flow/common/flow_checks.tcl) > $(ECO_FIGURES)/$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_FIGURES)/$$corner.log; exit 1; }; \
-	done
+	$(call flow_sessions,koto_crd_eco,$(ECO_RUN)/6_final.odb,final,$(ECO_RUN)/6_final.spef,$(SYNTH_SDC_koto_crd),\
+	  constraints/koto_crd.shift.sdc,$(LANE_VIEWS_TOP)/koto_lane_CORNER.lib $(RAM_LIB),$(ECO)/layout/eco_route_drc.rpt,\
+	  $(ECO_FIGURES))
 	$(PYTHON) scripts/check_flow.py --pending $(PENDING) --level koto_crd_eco $(ECO_FIGURES) \
 	  --endpoints koto_crd_eco constraints/koto_crd.unconstrained.toml

@@ -295,15 +295,10 @@ $(LP)/final.done: $(LP)/final.sha
 # release's own list of unconstrained endpoints
 LP_FIGURES = $(FLOW_CHECKS)/koto_crd_lp/flow_checks
 
-lp-flow-check: $(LP)/eco.done
+lp-flow-check: $(LP)/eco.done $(LP)/constraints/koto_crd.shift.sdc
 	@rm -rf $(LP_FIGURES) && mkdir -p $(LP_FIGURES)
-	for corner in slow fast; do \
-	  KOTO_ODB=$(LP_ECO_RUN)/5_route.odb KOTO_STAGE=route KOTO_SDC=$(LP_SDC) \
-	    KOTO_CORNER=$$corner KOTO_EXTRA_LIBS="$(LANE_VIEWS_TOP)/koto_lane_$$corner.lib $(RAM_LIB)" KOTO_OUT=$(LP_FIGURES) \
-	    KOTO_DRC_REPORT=$(LP_ECO)/eco_route_drc.rpt \
-	    $(call layout_script,flow/common/flow_checks.tcl) > $(LP_FIGURES)/$$corner.log 2>&1 \
-	    || { tail -20 $(LP_FIGURES)/$$corner.log; exit 1; }; \
-	done
+	$(call flow_sessions,koto_crd_lp,$(LP_ECO_RUN)/5_route.odb,route,,$(LP_SDC),$(LP)/constraints/koto_crd.shift.sdc,\
+	  $(LANE_VIEWS_TOP)/koto_lane_CORNER.lib $(RAM_LIB),$(LP_ECO)/eco_route_drc.rpt,$(LP_FIGURES))
 	$(PYTHON) scripts/check_flow.py --pending $(PENDING) --level koto_crd_lp $(LP_FIGURES)
 
 # ------------------------------------------------------------

@@ -110,32 +110,28 @@ metal-compare:
 # ------------------------------------------------------------
 # Flow checks of the ECO stages
 # ------------------------------------------------------------
-# Each level's final layout at SS and FF, with the held route's DRC
-# report and the release's own lists of unconstrained endpoints
+# Each level's final layout in both modes at SS and FF, with the held
+# route's DRC report and the release's own lists of unconstrained endpoints
 METAL_LANE_FIGURES = $(FLOW_CHECKS)/koto_lane_metal/flow_checks
 METAL_FIGURES      = $(FLOW_CHECKS)/koto_crd_metal/flow_checks
 
-# $(call metal_flow_check,LEVEL,ODB,SPEF,SDC,EXTRA LIBS,DRC REPORT,FIGURES)
+# $(call metal_flow_check,LEVEL,ODB,SPEF,FUNC SDC,SHIFT SDC,EXTRA LIBS,DRC REPORT,FIGURES)
 define metal_flow_check
-	@rm -rf $(7) && mkdir -p $(7)
-	for corner in slow fast; do \
-	  KOTO_ODB=$(2) KOTO_STAGE=final KOTO_SPEF=$(3) KOTO_SDC=$(4) KOTO_CORNER=$$corner \
-	    KOTO_EXTRA_LIBS="$(strip $(subst CORNER,$$corner,$(5)))" KOTO_OUT=$(7) KOTO_DRC_REPORT=$(strip $(6)) \
-	    $(call layout_script,flow/common/flow_checks.tcl) > $(7)/$$corner.log 2>&1 \
-	    || { tail -20 $(7)/$$corner.log; exit 1; }; \
-	done
-	$(PYTHON) scripts/check_flow.py --pending $(PENDING) --level $(1) $(7)
+	@rm -rf $(8) && mkdir -p $(8)
+	$(call flow_sessions,$(1),$(2),final,$(3),$(4),$(5),$(6),$(7),$(8))
+	$(PYTHON) scripts/check_flow.py --pending $(PENDING) --level $(1) $(8)
 endef
 
 .PHONY: metal-lane-flow-check metal-flow-check metal-compare
 
-metal-lane-flow-check: $(METAL_LANE)/final.done
-	$(call metal_flow_check,koto_lane_metal,$(METAL_LANE_RUN)/6_final.odb,$(METAL_LANE_RUN)/6_final.spef,$(METAL_LANE_SDC),,\
-	  $(METAL_LANE_ECO)/held_route_drc.rpt,$(METAL_LANE_FIGURES))
+metal-lane-flow-check: $(METAL_LANE)/final.done $(METAL_LANE)/constraints/koto_lane.shift.sdc
+	$(call metal_flow_check,koto_lane_metal,$(METAL_LANE_RUN)/6_final.odb,$(METAL_LANE_RUN)/6_final.spef,$(METAL_LANE_SDC),\
+	  $(METAL_LANE)/constraints/koto_lane.shift.sdc,,$(METAL_LANE_ECO)/held_route_drc.rpt,$(METAL_LANE_FIGURES))
 
-metal-flow-check: $(METAL)/final.done
+metal-flow-check: $(METAL)/final.done $(METAL)/constraints/koto_crd.shift.sdc
 	$(call metal_flow_check,koto_crd_metal,$(METAL_RUN)/6_final.odb,$(METAL_RUN)/6_final.spef,$(METAL_SDC),\
-	  $(METAL_LANE_FINAL)/koto_lane_CORNER.lib $(RAM_LIB),$(METAL_ECO)/held_route_drc.rpt,$(METAL_FIGURES))
+	  $(METAL)/constraints/koto_crd.shift.sdc,$(METAL_LANE_FINAL)/koto_lane_CORNER.lib $(RAM_LIB),\
+	  $(METAL_ECO)/held_route_drc.rpt,$(METAL_FIGURES))
 
 # Power by part of release 1.3's top and release 1.4's, each from its
 # own sign-off and its own lane's

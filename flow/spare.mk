@@ -394,24 +394,20 @@ $(SPARE)/final.done: $(SPARE)/final.sha
 # release 1.2's list of unconstrained endpoints and the release's own
 SPARE_FIGURES = $(FLOW_CHECKS)/koto_crd_spare/flow_checks
 
-spare-flow-check: $(SPARE)/eco.done
+spare-flow-check: $(SPARE)/eco.done $(SPARE)/constraints/koto_crd.shift.sdc
 	@rm -rf $(SPARE_FIGURES) && mkdir -p $(SPARE_FIGURES)
-	for corner in slow fast; do \
-	  KOTO_ODB=$(SPARE_ECO_RUN)/5_route.odb KOTO_STAGE=route KOTO_SDC=$(SPARE_SDC) \
-	    KOTO_CORNER=$$corner KOTO_EXTRA_LIBS="$(SPARE_LANE_FINAL)/koto_lane_$$corner.lib $(RAM_LIB)" KOTO_OUT=$(SPARE_FIGURES) \
-	    KOTO_DRC_REPORT=$(SPARE_ECO)/eco_route_drc.rpt \
-	    $(call layout_script,flow/common/flow_checks.tcl) > $(SPARE_FIGURES)/$$corner.log 2>&1 \
-	    || { tail -20 $(SPARE_FIGURES)/$$corner.log; exit 1; }; \
-	done
+	$(call flow_sessions,koto_crd_spare,$(SPARE_ECO_RUN)/5_route.odb,route,,$(SPARE_SDC),\
+	  $(SPARE)/constraints/koto_crd.shift.sdc,$(SPARE_LANE_FINAL)/koto_lane_CORNER.lib $(RAM_LIB),\
+	  $(SPARE_ECO)/eco_route_drc.rpt,$(SPARE_FIGURES))
 	$(PYTHON) scripts/check_flow.py --pending $(PENDING) --level koto_crd_spare $(SPARE_FIGURES)
 
 
 # The lane's flow check on its routed layout, with the release's own list
 SPARE_LANE_FIGURES = $(FLOW_CHECKS)/koto_lane_spare/flow_checks
 
-spare-lane-flow-check:
-	@rm -f $(SPARE_LANE_FIGURES)/figures_*.tsv
-	$(call flow_figures,koto_lane_spare,$(SPARE_LANE_SDC),)
+spare-lane-flow-check: $(SPARE_LANE)/constraints/koto_lane.shift.sdc
+	@rm -f $(SPARE_LANE_FIGURES)/*figures_*.tsv
+	$(call flow_figures,koto_lane_spare,$(SPARE_LANE_SDC),$(SPARE_LANE)/constraints/koto_lane.shift.sdc,)
 	$(PYTHON) scripts/check_flow.py --pending $(PENDING) --level koto_lane_spare $(SPARE_LANE_FIGURES)
 
 # ============================================================

@@ -5,10 +5,14 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(KOTO_CORNER)
+set mode     $::env(KOTO_MODE)
 set stage    $::env(KOTO_STAGE)
 set routed   [expr {$stage in {route final}}]
 set out      $::env(KOTO_OUT)
 file mkdir $out
+
+# Files of the shift mode carry its name in front
+set prefix [dict get {func "" shift shift_} $mode]
 
 proc write_text {path text} {
   set file [open $path w]
@@ -16,7 +20,7 @@ proc write_text {path text} {
   close $file
 }
 
-set figures [open $out/figures_$corner.tsv w]
+set figures [open $out/${prefix}figures_$corner.tsv w]
 puts $figures "stage\t$stage"
 
 # ------------------------------------------------------------
@@ -41,7 +45,7 @@ set block [ord::get_db_block]
 # with an empty list warns "does nothing". Other warnings don't count.
 set ::clock_tree_built [expr {$stage ne "place"}]
 tee -variable sdc_log [list read_sdc $::env(KOTO_SDC)]
-write_text $out/sdc_$corner.log $sdc_log
+write_text $out/${prefix}sdc_$corner.log $sdc_log
 set sdc_unmatched [regexp -all -line {not found|does nothing} $sdc_log]
 puts $figures "sdc_unmatched\t$sdc_unmatched"
 if {$::clock_tree_built} {
@@ -59,6 +63,45 @@ if {[info exists ::env(KOTO_SPEF)]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
   estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------
+# Every endpoint with negative slack is written, worst first, beside the
+# timer's own count of them, so that the verdict can tell that a pending
+# row names each one.
+proc write_failing {path min_max} {
+  set failing {}
+  if {[sta::endpoint_violation_count $min_max] > 0} {
+    foreach vertex [sta::endpoints] {
+      set slack [sta::time_sta_ui [$vertex slack $min_max]]
+      if {$slack < 0} {
+        lappend failing [list [format %.2f $slack] [get_full_name [$vertex pin]]]
+      }
+    }
+  }
+  set lines {}
+  foreach endpoint [lsort -real -index 0 $failing] {
+    lappend lines [join $endpoint \t]
+  }
+  write_text $path [join $lines \n]
+}
+
+foreach {kind min_max} {setup max hold min} {
+  puts $figures "${kind}_wns_ps\t[format %.1f [sta::worst_slack -$min_max]]"
+  puts $figures "${kind}_tns_ps\t[format %.1f [sta::total_negative_slack -$min_max]]"
+  puts $figures "${kind}_failing_endpoints\t[sta::endpoint_violation_count $min_max]"
+  write_failing $out/${prefix}${kind}_failing_$corner.txt $min_max
+}
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $out/${prefix}setup_$corner.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $out/${prefix}hold_$corner.txt
+
+# The shift mode is timed alone. Its unconstrained endpoints and the
+# layout are judged in the functional sessions.
+if {$mode eq "shift"} {
+  close $figures
+  exit
 }
 
 # ------------------------------------------------------------
@@ -119,16 +162,6 @@ write_text $out/unconstrained_$corner.txt [join $endpoints \n]
 write_text $out/check_setup_unread_$corner.txt [join $setup_unread \n]
 puts $figures "unconstrained_endpoints\t[llength $endpoints]"
 puts $figures "check_setup_unread\t[llength $setup_unread]"
-
-# ------------------------------------------------------------
-# Setup and hold
-# ------------------------------------------------------------
-puts $figures "setup_wns_ps\t[format %.1f [sta::worst_slack -max]]"
-puts $figures "setup_tns_ps\t[format %.1f [sta::total_negative_slack -max]]"
-puts $figures "hold_wns_ps\t[format %.1f [sta::worst_slack -min]]"
-puts $figures "hold_tns_ps\t[format %.1f [sta::total_negative_slack -min]]"
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $out/setup_$corner.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $out/hold_$corner.txt
 
 # The layout checks need no Liberty corner, so the fast session skips them
 if {$corner ne "slow"} {
