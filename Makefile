@@ -253,7 +253,8 @@ $(CI_RESULTS)/spare-final: $(CI_RESULTS)/spare-final.place
 $(CI_RESULTS)/ci-spare-early: $(CI_RESULTS)/spare-final.place
 	$(call ci_job,ci-spare-early,ci-spare-early,spare-final.place)
 
-CI_SPARE_CHECKS = spare-lane-flow-check spare-flow-check spare-lane-report spare-top-report spare-report-negative spare-equiv
+CI_SPARE_CHECKS = spare-lane-flow-check spare-flow-check spare-flow-check-negative spare-lane-report spare-top-report \
+                  spare-report-negative spare-equiv
 
 $(CI_RESULTS)/spare-flow-check: $(CI_RESULTS)/spare-lane-views $(CI_RESULTS)/spare-final
 	$(call ci_job,spare-flow-check,$(CI_SPARE_CHECKS),spare-lane-views spare-final)
@@ -271,8 +272,8 @@ $(CI_RESULTS)/metal-lane-final: $(CI_RESULTS)/spare-lane-views
 $(CI_RESULTS)/metal-final: $(CI_RESULTS)/metal-lane-final $(CI_RESULTS)/spare-final
 	$(call ci_job,metal-final,metal-final,metal-lane-final spare-final)
 
-CI_METAL_CHECKS = metal-lane-flow-check metal-flow-check metal-lane-report metal-top-report metal-compare \
-                  metal-compare-negative metal-spare-negative
+CI_METAL_CHECKS = metal-lane-flow-check metal-flow-check metal-flow-check-negative metal-lane-report metal-top-report \
+                  metal-compare metal-compare-negative metal-spare-negative
 
 $(CI_RESULTS)/metal-flow-check: $(CI_RESULTS)/metal-final
 	$(call ci_job,metal-flow-check,$(CI_METAL_CHECKS),metal-lane-final metal-final)
