@@ -35,6 +35,7 @@ include tools/tools.mk
 -include flow/metal_checks.mk
 -include flow/metal_signoff.mk
 -include flow/link.mk
+-include flow/link_signoff.mk
 
 # ------------------------------------------------------------
 # Lint
@@ -62,7 +63,7 @@ LANE_PLACED := $(BUILD)/koto_lane/reports/place/koto_lane.def
 TOP_PLACED  := $(BUILD)/koto_crd/reports/place/koto_crd.def
 
 .PHONY: ci-lane-signoff ci-top-signoff ci-lane-early ci-top-early ci-eco-signoff ci-lp-signoff ci-spare-signoff \
-        ci-spare-lane-early ci-spare-early ci-metal-signoff ci-metal-equiv
+        ci-spare-lane-early ci-spare-early ci-metal-signoff ci-metal-equiv ci-link-signoff ci-link-lane-early ci-link-equiv
 
 ci-lane-signoff:
 	signoff run signoff/koto_lane.toml --only $(CI_CHECKS) -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_lane
@@ -106,6 +107,21 @@ ci-metal-equiv: $(METAL_LANE)/synth.done $(METAL)/synth.done $(METAL_LANE)/views
 	signoff run signoff/koto_lane_metal.toml --only equiv -j $(NUM_CORES) --out $(CI_DIR)/equiv/koto_lane_metal
 	signoff run signoff/koto_crd_metal.toml --only equiv -j $(NUM_CORES) --out $(CI_DIR)/equiv/koto_crd_metal
 
+# Release 1.5: its checks of the patched sources need no layout. The new
+# lane's early check reads its placement, and equivalence compares the
+# new lane with its synthesis and release 1.4's unchanged top with its own.
+ci-link-signoff: $(LINK)/source.done
+	signoff run signoff/koto_lane_link.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_lane_link
+	signoff run signoff/koto_crd_link.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_DIR)/signoff/koto_crd_link
+
+ci-link-lane-early: link-lane-place
+	signoff run signoff/koto_lane_link.toml --early $(LINK_LANE_REPORTS)/koto_lane.def -j $(NUM_CORES) \
+	  --out $(CI_DIR)/early/koto_lane_link
+
+ci-link-equiv: $(LINK_LANE)/synth.done $(METAL)/synth.done $(LINK_LANE)/views.done $(LINK)/final.done
+	signoff run signoff/koto_lane_link.toml --only equiv -j $(NUM_CORES) --out $(CI_DIR)/equiv/koto_lane_link
+	signoff run signoff/koto_crd_link.toml --only equiv -j $(NUM_CORES) --out $(CI_DIR)/equiv/koto_crd_link
+
 # ------------------------------------------------------------
 # CI: the steps side by side, and the last line counts them
 # ------------------------------------------------------------
@@ -116,7 +132,8 @@ ci-metal-equiv: $(METAL_LANE)/synth.done $(METAL)/synth.done $(METAL_LANE)/views
 CI_STEPS   := lint ci-lane-signoff ci-top-signoff lane-views top-final ci-lane-early ci-top-early equiv flow-check \
               ci-eco-signoff eco-final eco-flow-check ci-lp-signoff ci-spare-signoff spare-lane-views spare-final \
               ci-spare-lane-early ci-spare-early spare-flow-check ci-metal-signoff metal-lane-final metal-final \
-              metal-flow-check ci-metal-equiv
+              metal-flow-check ci-metal-equiv ci-link-signoff link-lane-views ci-link-lane-early link-final \
+              link-flow-check ci-link-equiv
 CI_RESULTS := $(CI_DIR)/results
 
 # Cores of each step
@@ -149,6 +166,12 @@ CI_CORES_metal-lane-final     := $(NUM_CORES)
 CI_CORES_metal-final          := $(NUM_CORES)
 CI_CORES_metal-flow-check     := 4
 CI_CORES_ci-metal-equiv       := 4
+CI_CORES_ci-link-signoff      := 3
+CI_CORES_link-lane-views      := $(NUM_CORES)
+CI_CORES_ci-link-lane-early   := 2
+CI_CORES_link-final           := 2
+CI_CORES_link-flow-check      := 4
+CI_CORES_ci-link-equiv        := 4
 
 # A job of a step: $(call ci_job,RESULT,TARGET,RESULTS NEEDED)
 # RESULT is the step's name, or STEP.place for the placement that a level's
@@ -280,6 +303,35 @@ $(CI_RESULTS)/metal-flow-check: $(CI_RESULTS)/metal-final
 
 $(CI_RESULTS)/ci-metal-equiv: $(CI_RESULTS)/metal-final
 	$(call ci_job,ci-metal-equiv,ci-metal-equiv,metal-lane-final metal-final)
+
+# Release 1.5: its checks of the patched sources and the spare path bench
+# need no layout. The new lane starts in release 1.0's lane frame once that
+# lane is placed and goes through detailed routing and its final views.
+# The top is release 1.4's routed top, finished again with the new lane's
+# GDS. The flow checks of both levels in both modes, the lane's spare
+# report, the verdict's negative cases and equivalence read the results.
+$(CI_RESULTS)/ci-link-signoff:
+	$(call ci_job,ci-link-signoff,ci-link-signoff link-unit-bench,)
+
+$(CI_RESULTS)/link-lane-views.place: $(CI_RESULTS)/lane-views.place
+	$(call ci_job,link-lane-views.place,link-lane-place,lane-views.place)
+
+$(CI_RESULTS)/link-lane-views: $(CI_RESULTS)/link-lane-views.place
+	$(call ci_job,link-lane-views,link-lane-views,link-lane-views.place)
+
+$(CI_RESULTS)/ci-link-lane-early: $(CI_RESULTS)/link-lane-views.place
+	$(call ci_job,ci-link-lane-early,ci-link-lane-early,link-lane-views.place)
+
+$(CI_RESULTS)/link-final: $(CI_RESULTS)/link-lane-views $(CI_RESULTS)/metal-final
+	$(call ci_job,link-final,link-final,link-lane-views metal-final)
+
+CI_LINK_CHECKS = link-lane-flow-check link-flow-check link-lane-report
+
+$(CI_RESULTS)/link-flow-check: $(CI_RESULTS)/link-final
+	$(call ci_job,link-flow-check,$(CI_LINK_CHECKS),link-lane-views link-final)
+
+$(CI_RESULTS)/ci-link-equiv: $(CI_RESULTS)/link-final
+	$(call ci_job,ci-link-equiv,ci-link-equiv,link-lane-views link-final)
 
 # Every job starts as soon as its order allows. A step's line adds up the
 # times of its jobs, and a step with no result fails.

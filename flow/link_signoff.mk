@@ -1,0 +1,120 @@
+# ============================================================
+# link_signoff.mk
+# Release 1.5: whole sign-off, own checks and hand-off views
+# ============================================================
+
+# ------------------------------------------------------------
+# Spare path bench
+# ------------------------------------------------------------
+# Release 1.3's spare path bench on the release's RTL
+LINK_UNIT = $(LINK)/unit_bench
+
+.PHONY: link-unit-bench
+
+link-unit-bench: BENCH_TOP = $(SPARE_UNIT_TOP)
+link-unit-bench: $(LINK)/source.done
+	$(call verilate,$(LINK_UNIT)/verilator,$(LINK_BENCH_RTL) $(BENCH_CELLS) $(addprefix $(LINK_SRC)/,$(SPARE_UNIT_SOURCES)))
+	$(call run_bench,$(LINK_UNIT),$(LINK_UNIT)/verilator/$(SPARE_UNIT_TOP),spare)
+
+# ============================================================
+# Whole sign-off of release 1.5
+# ============================================================
+# The lane's own sign-off comes first, so that its power on the workload
+# is read before the top's run. Then the top's sign-off, the spare path
+# bench, the release's bench runs on release 1.4's RTL, which must fail,
+# and the project's own checks across both levels: the flow checks of
+# both levels in both modes, flat timing with insertion and skew, the
+# launch window, the scan shift through every chain, the summed IR drop,
+# the SLVT share, the partitions, release 1.0's frame and the spare report
+# of each level. Every step runs, and the last line counts them.
+LINK_CHECKS        = $(BUILD)/signoff-link
+LINK_SIGNOFF_STEPS := signoff-link-lane signoff-link link-unit-bench link-bench-negative link-lane-flow-check \
+                      link-flow-check link-flat-timing link-launch-window link-scan-shift link-ir-sum link-vt-share \
+                      link-partition-report link-frame link-lane-report link-top-report
+
+.PHONY: link-signoff signoff-link-lane signoff-link $(filter link-%,$(LINK_SIGNOFF_STEPS))
+
+signoff-link-lane: $(LINK_LANE)/views.done $(LINK)/source.done
+	$(call whole_signoff,koto_lane_link)
+	@grep -h '"power_mw"' $(BUILD)/signoff/koto_lane_link/report.json | head -1
+
+signoff-link: $(LINK)/final.done $(LINK)/source.done $(METAL)/synth.done
+	$(call whole_signoff,koto_crd_link)
+
+link-flat-timing: $(LINK_SDC) $(LINK)/constraints/koto_crd.shift.sdc
+	$(MAKE) --no-print-directory flat-timing FLAT=$(LINK_CHECKS)/flat FLAT_TOP=$(LINK_FINAL) FLAT_LANE=$(LINK_LANE_FINAL) \
+	  FLAT_SDC_DIR=$(LINK)/constraints
+
+link-launch-window: $(LINK_SDC) $(LINK)/constraints/koto_crd.shift.sdc
+	$(MAKE) --no-print-directory launch-window WINDOW=$(LINK_CHECKS)/launch_window FLAT_TOP=$(LINK_FINAL) \
+	  FLAT_LANE=$(LINK_LANE_FINAL) FLAT_SDC_DIR=$(LINK)/constraints
+
+link-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(LINK_CHECKS)/scan SCAN_TOP_NETLIST=$(LINK_FINAL)/koto_crd.v \
+	  SCAN_LANE_NETLIST=$(LINK_LANE_FINAL)/koto_lane.v SCAN_TOP_KEEP=$(SPARE)/floorplan/scan_keep.tcl \
+	  SCAN_LANE_KEEP=$(LINK_LANE)/floorplan/scan_keep.tcl
+
+link-ir-sum:
+	$(MAKE) --no-print-directory ir-sum IR_LANE=$(BUILD)/signoff/koto_lane_link IR_TOP=$(BUILD)/signoff/koto_crd_link \
+	  IR_TOP_NAME=koto_crd_link IR_LANE_NAME=koto_lane_link
+
+link-vt-share:
+	$(MAKE) --no-print-directory vt-share FINAL_TOP=$(LINK_FINAL)/koto_crd.def FINAL_LANE=$(LINK_LANE_FINAL)/koto_lane.def \
+	  LANE_LEF=$(LINK_LANE_LEF)
+
+link-partition-report:
+	$(MAKE) --no-print-directory partition-report FINAL_TOP=$(LINK_FINAL)/koto_crd.def \
+	  FINAL_LANE=$(LINK_LANE_FINAL)/koto_lane.def LANE_LEF=$(LINK_LANE_LEF)
+
+link-frame:
+	$(PYTHON) scripts/compare_frame.py --start $(TOP_FINAL)/koto_crd.def --final $(LINK_FINAL)/koto_crd.def
+
+# ------------------------------------------------------------
+# Spare reports
+# ------------------------------------------------------------
+# The new lane against its own plan. The top is release 1.4's, with the
+# spares that release 1.4 used.
+link-lane-report:
+	@mkdir -p $(LINK_CHECKS)
+	$(PYTHON) scripts/spare_report.py --def $(LINK_LANE_FINAL)/koto_lane.def --plan $(LINK_LANE)/floorplan/spare_plan.json \
+	  $(addprefix --lef ,$(CELL_LEFS)) --json $(LINK_CHECKS)/spare_lane.json
+
+link-top-report:
+	@mkdir -p $(LINK_CHECKS)
+	$(PYTHON) scripts/spare_report.py --def $(LINK_FINAL)/koto_crd.def --plan $(SPARE)/floorplan/spare_plan.json \
+	  $(addprefix --lef ,$(CELL_LEFS) $(RAM_LEF) $(LINK_LANE_LEF)) --json $(LINK_CHECKS)/spare_top.json \
+	  --used $(METAL_ECO)/used_spares.txt --base $(SPARE_FINAL)/koto_crd.def
+
+# ------------------------------------------------------------
+# Flow checks
+# ------------------------------------------------------------
+# Each level's final layout in both modes at SS and FF, with the router's
+# DRC report and the release's own lists of unconstrained endpoints
+LINK_LANE_FIGURES = $(FLOW_CHECKS)/koto_lane_link/flow_checks
+LINK_FIGURES      = $(FLOW_CHECKS)/koto_crd_link/flow_checks
+
+.PHONY: link-lane-flow-check link-flow-check
+
+link-lane-flow-check: $(LINK_LANE)/constraints/koto_lane.shift.sdc
+	@rm -f $(LINK_LANE_FIGURES)/*figures_*.tsv
+	$(call flow_figures,koto_lane_link,$(LINK_LANE_SDC),$(LINK_LANE)/constraints/koto_lane.shift.sdc,)
+	$(PYTHON) scripts/check_flow.py --pending $(PENDING) --level koto_lane_link $(LINK_LANE_FIGURES)
+
+link-flow-check: $(LINK)/final.done $(LINK)/constraints/koto_crd.shift.sdc
+	$(call metal_flow_check,koto_crd_link,$(LINK_RUN)/6_final.odb,$(LINK_RUN)/6_final.spef,$(LINK_SDC),\
+	  $(LINK)/constraints/koto_crd.shift.sdc,$(LINK_LANE_FINAL)/koto_lane_CORNER.lib $(RAM_LIB),\
+	  $(METAL_ECO)/held_route_drc.rpt,$(LINK_FIGURES))
+
+link-signoff: $(LINK_LANE)/views.done $(LINK)/final.done $(LINK)/source.done
+	@mkdir -p $(LINK_CHECKS)/logs
+	@passed=0; failed=0; \
+	for step in $(LINK_SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(LINK_CHECKS)/logs/$$step.log 2>&1; then \
+	    echo "$$step: pass"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$step: FAIL, last lines of $(LINK_CHECKS)/logs/$$step.log:"; \
+	    tail -15 $(LINK_CHECKS)/logs/$$step.log | sed 's/^/    /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
