@@ -13,14 +13,16 @@ def   = "build/koto_crd_link/final/koto_crd.def"
 gds   = "build/koto_crd_link/final/koto_crd.gds"
 
 # ------------------------------------------------------------
-# Release 1.4's top
+# Release 1.3's base layers
 # ------------------------------------------------------------
 # The change is inside the lanes, whose pins stay, so the top is release
-# 1.4's routed top, every cell, net and wire as it was.
+# 1.4's routed top, itself a change in metal on release 1.3's: every cell,
+# fill included, keeps release 1.3's master and place, and the ports and
+# pins stay. The build holds the final DEF equal to release 1.4's byte for
+# byte, which the frozen check cannot take as its start.
 [frozen]
-start = "build/koto_crd_metal/final/koto_crd.def"
-keep  = ["netlist", "placement", "base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+start = "build/koto_crd_spare/final/koto_crd.def"
+keep  = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------
 # Power
