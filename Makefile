@@ -404,11 +404,11 @@ signoff: lane-views top-final
 # ------------------------------------------------------------
 # Layout pictures of the newest release for the README
 # ------------------------------------------------------------
-picture: $(METAL)/final.done $(METAL_LANE)/views.done
-	KOTO_DEF=$(METAL_FINAL)/koto_crd.def KOTO_IMAGE=doc/koto_crd.png KOTO_RESOLUTION=0.8 \
+picture: $(LINK)/final.done $(LINK_LANE)/views.done
+	KOTO_DEF=$(LINK_FINAL)/koto_crd.def KOTO_IMAGE=doc/koto_crd.png KOTO_RESOLUTION=0.8 \
 	  KOTO_EXTRA_LEFS="$(RAM_LEF) $(METAL_LANE_LEF)" \
 	  $(call picture_script,flow/common/picture.tcl)
-	KOTO_DEF=$(METAL_LANE_FINAL)/koto_lane.def KOTO_IMAGE=doc/koto_lane.png KOTO_RESOLUTION=0.25 \
+	KOTO_DEF=$(LINK_LANE_FINAL)/koto_lane.def KOTO_IMAGE=doc/koto_lane.png KOTO_RESOLUTION=0.25 \
 	  $(call picture_script,flow/common/picture.tcl)
 
 clean:
