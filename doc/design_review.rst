@@ -573,3 +573,63 @@ release 1.3's base.
        coverage) and its mutant check there (29 of 30 caught at each
        level; the draw put no mutant in the new logic, so the spoiled
        copies of make metal-bench-negative stand in for it)
+   * - L1
+     - Release 1.5. A ret reset that falls after the launch of a burst's
+       sixth or seventh beat reaches ret_active two rising edges later,
+       after the last beat has left and freed its tile, so the burst is
+       counted and never sent again while the FFT cluster, in reset, has
+       dropped it. S1's synchronized copy moved the hazard into the
+       synchronizer's delay.
+     - high
+     - The core_clk copy's first stage samples on the falling edge, a
+       freed tile's release settles two edges later and is taken back if
+       the copy is asserted then, no slot of a freed tile is written
+       before that, and only settled bursts count (specification,
+       section 11).
+     - +test=reset_ret_link on the RTL and on both levels' netlists in
+       link-lane-signoff-1 and link-top-signoff-1; make
+       link-bench-negative runs it on release 1.4's RTL, which must fail
+   * - L2
+     - Release 1.5. A ret reset released in DONE or STOP loads the credit
+       count at once, so INIT_CREDITS written after it is not used at the
+       next start.
+     - medium
+     - The count loads in RUN only.
+     - +test=credits_link, and make link-bench-negative on release 1.4's
+       RTL
+   * - L3
+     - Release 1.5. With the falling-edge stage, whether a ret reset
+       counts after a core reset is decided half a cycle later than in
+       release 1.4: one released between the fourth rising edge after
+       core_rst_n falls and the falling edge after it no longer counts.
+     - medium
+     - None in the design, which is safe in either form. The interface,
+       section 5.3, and the datasheet, section 6.2, give the falling
+       edge.
+     - A directed lane-level simulation outside the project's bench
+       (releases 300 ps and 400 ps after the fourth edge); the project's
+       bench has no case at that edge, which stays listed
+   * - L4
+     - Release 1.5. The falling-edge first stage leaves the synchronizer
+       half a cycle to resolve: 193.8 ps of setup slack from the first to
+       the second stage at SS on link-lane-3, against 517.0 ps in release
+       1.4, with an inverter between the stages, since the falling-edge
+       flop has only QN.
+     - low
+     - None. The input changes twice for each ret reset, a rare event,
+       so the rate of sampling events is that of the resets, not of a
+       clock. No MTBF is computed, since the kit gives no resolution
+       time constant.
+     - Sign-off's crossing check finds the stages as a synchronizer, and
+       its setup check meets the path; the figure stays listed
+   * - L5
+     - Release 1.5. The falling edge F of the interface is exact at the
+       first stage only. At the lane's pins the sample lies between about
+       13 ps before and 47 ps after the falling edge of laneN_fwd_clk at
+       SS on link-lane-3, so a fall near that edge may be placed against
+       the wrong beat.
+     - low
+     - The interface, section 5.3, gives the window at the pins as a
+       figure, and the FFT cluster must keep its reset's fall out of it
+       for an exact result.
+     - The lane's timing at SS only; FF was not read

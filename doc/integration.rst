@@ -191,8 +191,9 @@ the falling edge. It must be 0 while laneN_ret_rst_n is asserted.
 LANEn_CREDITS.INIT_CREDITS tells lane n how many bursts the FFT cluster can
 hold for it, from 1 to 15. It reads 8 after a cfg reset, and a value of 0
 acts as 1. A burst is eight beats of 128 bits. The lane loads the count
-after each credit-link reset, at once if it is running and at its next
-start if it is idle, so a value written after the resets is used. Full
+after each credit-link reset, at once if it is running and otherwise at
+its next start, also when it is stopping or done, so a value written
+after the resets is used. Full
 throughput needs at least 6 credits, and the round trip that six credits
 allow is derived in the Koto-CRD datasheet, section 8.5. Fewer credits are
 legal and slow the lane down.
@@ -224,14 +225,20 @@ core_rst_n         fill_ready falls at once and rises two or three core_clk edge
 cfg_rst_n          The AXI4-Lite readies and valids fall at once and a transfer in
                    progress is dropped. The registers take their reset values, so
                    ENABLE is cleared and every lane stops after its burst in progress.
-laneN_ret_rst_n    Lane N stops sending at once, mid-burst if need be, and sends that
-                   burst again from its first beat after release. Its credit count
-                   reloads from INIT_CREDITS (section 6), and WAIT_RET of lane N falls.
+laneN_ret_rst_n    Lane N stops sending within three core_clk cycles, mid-burst if
+                   need be, and after release sends again, from their first beats,
+                   the bursts that the FFT cluster had not taken whole. Its credit
+                   count reloads from INIT_CREDITS (section 6), and WAIT_RET of lane
+                   N falls.
 =================  ===================================================================
 
 The FFT cluster must hold its credit count for a lane at 0 while that
 lane's ret reset is asserted and must drop a partial burst that a ret
-reset or a core reset cuts off. After a core reset alone a lane cannot know
+reset or a core reset cuts off. At a ret reset it keeps every burst whose
+eighth beat it took before the reset fell and drops every beat of the
+others, which the lane sends again whole and in order. The edges, at the
+lane's ports, are given in the Koto-CRD interface, section 5.3. BURSTS
+counts each burst once, when it has been sent whole. After a core reset alone a lane cannot know
 how many bursts the FFT cluster still holds, so the SoC should reset the
 credit link, and with it the cluster's end, whenever it resets the core.
 Which ret reset counts for a lane after a core reset is given in the

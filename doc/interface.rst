@@ -247,7 +247,8 @@ The fields are defined below.
 - ERROR of lane N is 1 while MALFORMED of lane N is not 0, so that one
   read of STATUS tells whether any lane has decoded a malformed block
   (section 3.1).
-- BURSTS counts the bursts sent by the lane, modulo 65,536. LATENCY_MAX
+- BURSTS counts the bursts sent whole by the lane, modulo 65,536, each
+  once (section 5.3). LATENCY_MAX
   is the largest number of core_clk cycles from a read request leaving
   the lane's request register to its data reaching the lane's input
   register, over all reads since the lane started, saturating at 63.
@@ -410,17 +411,48 @@ cfg_rst_n          The AXI4-Lite slave goes idle at once and the registers take 
                    reset values. ENABLE is cleared, so every lane stops as in 5.2.
                    No lane begins a burst after the 11th rising edge of core_clk
                    after cfg_rst_n falls.
-laneN_ret_rst_n    Lane N stops sending at once, mid-burst if need be, and keeps its
-                   tiles. At release its credit count loads from INIT_CREDITS if the
-                   lane is running, or at its next start, and the burst in progress is
-                   sent again from its first beat. WAIT_RET of lane N falls.
+laneN_ret_rst_n    Lane N stops sending, mid-burst if need be, at the edge given
+                   below, and keeps its tiles. Every burst that the FFT cluster has
+                   not taken whole is sent again from its first beat after release.
+                   The credit count loads from INIT_CREDITS at release if the lane
+                   is running, or else at its next start, so a value written after
+                   the reset while the lane is idle, stopping or done is the one
+                   used. WAIT_RET of lane N falls.
 =================  ====================================================================
+
+Lane N samples laneN_ret_rst_n on the falling edges of core_clk, at
+which the FFT cluster takes the beats. Let F be the first falling edge at
+which it reads 0. The lane may launch a beat at the rising edge that
+follows F and launches none from the second rising edge after F until the
+reset is released and the credit count has loaded again. The bursts that
+the reset meets are treated as follows.
+
+- A burst whose eighth beat was taken at a falling edge before F is
+  complete. The lane does not send it again, and the FFT cluster must
+  keep it.
+- Every other burst that has begun is cut, whichever of its beats were
+  launched. The FFT cluster must drop all of its beats. After release the
+  lane sends the cut bursts again, whole and in their order, before the
+  rest of the sweep, so no burst is lost or taken whole twice.
+- BURSTS counts a burst when it is sent whole, two core_clk edges after
+  its eighth beat leaves. A cut burst is counted once, when it is sent
+  again whole, and DONE rises only after every burst of the sweep has been
+  sent whole.
+
+This holds at every beat of a burst, for bursts back to back, and at 4
+and 8 decoders. F is exact at the lane's first synchronizer stage. At the
+lane's pins that stage samples laneN_ret_rst_n between about 15 ps before
+and 50 ps after the falling edge of laneN_fwd_clk at SS (release 1.5's
+lane), so a fall within that window may be read at that edge or the next.
+The FFT cluster must keep the fall of its reset out of that window for an
+exact result.
 
 While laneN_ret_rst_n is asserted, laneN_credit is read as 0 even if
 laneN_ret_clk is stopped. A ret reset counts for the lane when it is
-still asserted at the fourth rising edge of core_clk after core_rst_n
-falls, or is asserted later, in whatever order the two are released. One
-released before that edge does not count, and the lane waits for another.
+still asserted at the falling edge of core_clk that follows the fourth
+rising edge after core_rst_n falls, or is asserted later, in whatever
+order the two are released. One released before that edge does not count,
+and the lane waits for another.
 The minimum pulse widths of section 1 make every power-up ret reset count.
 After core and ret resets in any order, the lane's credit count loads at
 its first start.
@@ -447,8 +479,8 @@ CREDIT_WAIT resets as follows.
 - A ret reset of lane N alone, and a cfg reset alone, leave the flag as it
   was; a cfg reset clears SPARE_CONTROL and with it any clear that was
   held.
-- After a core or ret reset the credit count reads 0 until it loads at the
-  lane's next start (section 5.2). The edges between a reset's release and
+- After a core or ret reset the credit count reads 0 until it loads
+  (above and section 5.2). The edges between a reset's release and
   that load never set the flag.
 - The status copy has no reset, so a read of SPARE before the first core
   reset after power-up may return unknown values in bits 4N.

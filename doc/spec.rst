@@ -318,10 +318,16 @@ when the corner turn stalls them.
 
 A 1,024-bit tile holds 32 complex samples. The decoders write a tile only
 while it is free. A tile is full after its last write, the transmitter
-sends full tiles in order as one burst each, and a tile is freed after its
-eighth beat has been sent. The decoders stall when the tile that their next
-output belongs to is not free, so nothing is overwritten while a burst
-waits for a credit or a credit-link reset. How a group fills the tiles is
+sends full tiles in order as one burst each, and a tile is freed at the
+edge that launches its eighth beat. The decoders stall when the tile that
+their next output belongs to is not free, so nothing is overwritten while a
+burst waits for a credit or a credit-link reset. From release 1.5 no slot
+of a freed tile is written before the second edge after it is freed, when
+a ret reset can still take the release back (section 6.2): codeword slot 0
+is written one edge after the other slots, from a stage of its own, and
+the write stage and the decoders hold while their tile is blocked. A tile
+is written at one slot a cycle and sent at one beat a cycle, as before,
+so back-to-back bursts keep their rate. How a group fills the tiles is
 listed below for the two built sizes.
 
 ===  ===============  ==========================  ====================  ===================
@@ -469,19 +475,34 @@ the fifth rising edge of core_clk after core_rst_n falls, found by
 comparing rst_n with a registered copy that itself has no reset, and a set
 in the same cycle wins. A ret reset whose core_clk copy is asserted in or
 after that cycle therefore counts, in whatever order the two are released.
+The copy's first stage samples on the falling edge of core_clk, so that
+cycle sees the reset as it was at the falling edge after the fourth
+rising edge.
 The rule at the ports is given in the Koto-CRD interface, section 5.3.
 STATUS.WAIT_RET shows the inverse of ret_seen.
 
 The credit count loads from INIT_CREDITS when a load is pending, no ret
-reset is asserted and the lane is starting or running. A load becomes
-pending with a ret reset and with a core reset, and is cleared by the
-load. A ret reset released while the lane runs reloads the count at once.
-Released while the lane is idle, it reloads the count at the next start,
-so INIT_CREDITS written after the resets is used.
+reset is asserted and the lane is starting or running, that is in state
+RUN. A load becomes pending with a ret reset and with a core reset, and
+is cleared by the load. A ret reset released while the lane runs reloads
+the count at once. Released while the lane is in IDLE, STOP or DONE, it
+reloads the count at the next start, so INIT_CREDITS written after the
+resets is used.
 
-While the core_clk copy of a ret reset is asserted, no beat is sent and a
-burst in progress stops at once. Its tile is kept and the burst is sent
-again from its first beat after release. The asynchronous copy in the
+The core_clk copy of a ret reset takes its first synchronizer stage on
+the falling edge of core_clk, at which the FFT cluster takes each beat,
+and its second on the rising edge. While the copy is asserted no beat is
+launched and a burst in progress stops, its tile kept, and the burst is
+sent again from its first beat after release. A tile freed at the edge
+that launches a burst's eighth beat settles two edges later, when the
+copy shows the reset as it was at the falling edge that took that beat.
+If the copy is asserted then, the cluster has dropped the burst, so the
+release is taken back: the tile is full again and is the next to send,
+ahead of the burst that the reset cut after it. Only a settled release
+counts in BURSTS and in the sweep's count of bursts left, so DONE waits
+for it. The corner turn writes nothing into a freed tile before it
+settles (section 5.5). The rule at the ports is given in the Koto-CRD
+interface, section 5.3. The asynchronous copy in the
 ret_clk domain clears the capture register, so the count reads 0 even with
 ret_clk stopped. The clear steps the Gray count by more than one bit at
 once, which a per-bit synchronizer can show as a false value for a cycle.
@@ -1152,3 +1173,81 @@ gains the budgets of spare_control[0] and spare_status[0], which now end
 and start timed paths (constraints/koto_lane_metal.shift.sdc). Release
 1.3's static crossing entry for the status bits is gone from the top's
 configuration, since the bits now leave a core_clk register.
+
+11 Release 1.5: the credit link at a ret reset
+==============================================
+
+Release 1.5 changes the lane's credit link so that a ret reset meets each
+burst in the same way wherever it falls, and so that a ret reset released
+in STOP or DONE leaves the credit count to load at the next start. The
+rules at the ports are given in the Koto-CRD interface, section 5.3, and
+the lane's mechanism in sections 5.5 and 6.2. The RTL is release 1.4's
+sources with a patch of the release's own (link/rtl.patch), and the
+testbench has a patch of its own (link/tb.patch). The top's RTL, ports
+and registers are unchanged, and ID keeps version 3.
+
+11.1 Function
+-------------
+
+The changes are listed below.
+
+===============================  ============================================================
+Item                             Release 1.5
+===============================  ============================================================
+ret reset, core_clk copy         first synchronizer stage on the falling edge of core_clk,
+                                 second on the rising edge
+tile release                     settles two edges after the edge that launches the eighth
+                                 beat; taken back if the core_clk copy is asserted then
+BURSTS, bursts left in a sweep   count a burst when its release settles
+corner turn writes               none into a freed tile before its release settles; slot 0
+                                 one edge behind the other slots
+credit count load                in RUN only, not in STOP or DONE
+===============================  ============================================================
+
+A burst that is taken back is sent again whole, ahead of the burst that
+the reset cut after it, and its tile keeps its content until then. The
+lane keeps its rate of one burst every 8 cycles at 8 decoders, since the
+first write into a freed tile falls two edges after its release at both
+sizes. The sustained throughput and read latency of section 8.5 are
+measured again on the release (Koto-CRD runs, section 2.30).
+
+11.2 Layout
+-----------
+
+The lane is laid out anew by release 1.3's lane flow (flow variant
+koto_lane_link), with its frame, pins, spare clusters and launch column,
+on the release's RTL. It has 135 more registers than release 1.3's lane,
+chiefly the 128-bit slot 0 stage. Two settings differ. The launch cells
+are chosen for this layout, as for release 1.3's (flow/koto_lane_link/post_cts.tcl),
+so that the stream's window through the lanes' views keeps its margin at
+the top. The lane holds its scan inputs 20 ps longer than the shift
+budget (constraints/koto_lane_link.shift.sdc), because the top drives
+scan_in from its ports through buffers while its scan_clk reaches the
+lane late, and without the line the top's shift hold at FF reads -2.3 ps
+at one lane pin.
+
+The new lane's abstract equals release 1.3's, so the top is release 1.4's
+routed top, unchanged. The flow's finishing stages run again on its routed
+database only to merge the new lane's GDS, and the final DEF must equal
+release 1.4's byte for byte (flow variant koto_crd_link).
+
+11.3 Configurations
+-------------------
+
+The configurations of the release are listed below.
+
+=========  ===================================  ==============================================
+Level      Configuration                        Frozen
+=========  ===================================  ==============================================
+lane       signoff/koto_lane_link.toml          nothing, since the lane is laid out anew
+top        signoff/koto_crd_link.toml           against release 1.3's final top, as release
+                                                1.4's: base layers, ports, pins, pin order
+                                                and outline, with the power goal of at most
+                                                80 mW
+=========  ===================================  ==============================================
+
+The build holds the top's final DEF equal to release 1.4's, which the
+frozen check cannot take as its start, since it refuses a start equal to
+the layout it checks. The lane keeps release 1.4's constraints and adds
+the scan input line above. Release 1.4's ECO stages stay in the build, since they make the top
+that release 1.5 keeps.

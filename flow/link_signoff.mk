@@ -118,3 +118,32 @@ link-signoff: $(LINK_LANE)/views.done $(LINK)/final.done $(LINK)/source.done
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ------------------------------------------------------------
+# Negative case: the release's bench on release 1.4's RTL
+# ------------------------------------------------------------
+# Release 1.4 loses a burst whose last beats meet a ret reset and loads
+# the credit count in DONE, so each of the release's new runs must fail on
+# it, with its own message.
+LINK_NEGATIVE     = $(LINK)/bench_negative
+LINK_TB_SOURCES   = $(addprefix $(LINK_SRC)/,tb/koto_bench_pkg.sv tb/koto_lane_receiver.sv tb/koto_crd_tb.sv)
+LINK_NEGATIVE_RTL = $(subst $(LINK_SRC)/,$(METAL_SRC)/,$(LINK_BENCH_RTL))
+
+.PHONY: link-bench-negative
+
+link-bench-negative: BENCH_TOP = koto_crd_tb
+link-bench-negative: $(LINK)/source.done $(METAL)/source.done
+	$(call verilate,$(LINK_NEGATIVE)/verilator,$(LINK_NEGATIVE_RTL) $(BENCH_CELLS) $(LINK_TB_SOURCES))
+	@failed=0; \
+	for case in "reset_ret_link:lost burst" "credits_link:bursts on INIT_CREDITS"; do \
+	  run=$${case%%:*}; message=$${case#*:}; \
+	  $(LINK_NEGATIVE)/verilator/koto_crd_tb +verilator+quiet +test=$$run +period_ns=$(BENCH_PERIOD) \
+	    > $(LINK_NEGATIVE)/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(LINK_NEGATIVE)/$$run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "$$run on release 1.4: passed, and must fail"; failed=$$((failed + 1)); \
+	  elif line=$$(grep -m 1 "BENCH ERROR.*$$message" $(LINK_NEGATIVE)/$$run.log); then \
+	    echo "$$run on release 1.4 fails as expected: $$line"; \
+	  else echo "$$run on release 1.4: failed without '$$message'"; grep -m 3 "BENCH ERROR" $(LINK_NEGATIVE)/$$run.log; \
+	    failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
