@@ -98,7 +98,7 @@
     "sdc": [
       "constraints/koto_lane.func.sdc",
       "constraints/koto_lane_spare.func.sdc",
-      "constraints/koto_lane_link.func.sdc"
+      "constraints/koto_lane_metal.func.sdc"
     ]
   },
   "goal": {
