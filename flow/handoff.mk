@@ -128,7 +128,7 @@ define handoff_top_views
 endef
 
 # Release 1.0's files, then those of releases 1.1, 1.2 and 1.3
-handoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4
+handoff: handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5
 
 handoff-1.0: override NUM_CORES = 4
 handoff-1.0: $(HANDOFF_WORK)/sdc.done

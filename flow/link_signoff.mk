@@ -147,3 +147,68 @@ link-bench-negative: $(LINK)/source.done $(METAL)/source.done
 	    failed=$$((failed + 1)); fi; \
 	done; \
 	test $$failed -eq 0
+# ------------------------------------------------------------
+# Hand-off views of release 1.5
+# ------------------------------------------------------------
+# Both levels are written from the release's final databases as release
+# 1.0's are, with the release's constraints, into build/handoff-1.5.
+HANDOFF_LINK        = $(BUILD)/handoff-1.5
+HANDOFF_LINK_WORK   = $(BUILD)/handoff-1.5_work
+HANDOFF_LINK_LANE   = $(LINK_LANE_RUN)/6_final.odb
+HANDOFF_LINK_TOP    = $(LINK_FINAL)/koto_crd.odb
+HANDOFF_LINK_LAYOUT = $(if $(strip $(HANDOFF_LAYOUTS)),$(LINK_LANE)/views.done $(LINK)/final.done)
+
+.PHONY: handoff-1.5 view-check-1.5
+
+handoff-1.5: override NUM_CORES = 4
+handoff-1.5: $(HANDOFF_LINK_WORK)/sdc.done
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_LINK) --release 1.5 \
+	  --run "$(RUN_NAME)" --commit "$(RUN_COMMIT)" --handoff-commit "$(CHECKOUT_COMMIT)" $(HANDOFF_FILES)
+
+$(HANDOFF_LINK_WORK)/layout.done: $(HANDOFF_LINK_LAYOUT) $(wildcard $(HANDOFF_LINK_LANE) $(HANDOFF_LINK_TOP))
+	@rm -rf $(HANDOFF_LINK) $(HANDOFF_LINK_WORK) && mkdir -p $(HANDOFF_LINK) $(HANDOFF_LINK_WORK)
+	test -f $(HANDOFF_LINK_LANE) && test -f $(HANDOFF_LINK_TOP)
+	cp $(LINK_LANE_FINAL)/koto_lane.gds $(HANDOFF_LINK)/koto_lane.gds
+	cp $(LINK_LANE_FINAL)/koto_lane.v   $(HANDOFF_LINK)/koto_lane.v
+	cp $(LINK_FINAL)/koto_crd.gds       $(HANDOFF_LINK)/koto_crd.gds
+	cp $(LINK_FINAL)/koto_crd.v         $(HANDOFF_LINK)/koto_crd.v
+	@touch $@
+
+$(HANDOFF_LINK_WORK)/spef.done: $(HANDOFF_LINK_WORK)/layout.done flow/common/extract.tcl
+	$(call handoff_session,extract_koto_lane,flow/common/extract.tcl,\
+	  KOTO_ODB=$(HANDOFF_LINK_LANE) KOTO_OUT=$(HANDOFF_LINK) KOTO_CORNERS="$(HANDOFF_CORNERS)",$(HANDOFF_LINK_WORK))
+	$(call handoff_session,extract_koto_crd,flow/common/extract.tcl,\
+	  KOTO_ODB=$(HANDOFF_LINK_TOP) KOTO_OUT=$(HANDOFF_LINK) KOTO_CORNERS="$(HANDOFF_CORNERS)",$(HANDOFF_LINK_WORK))
+	@touch $@
+
+$(HANDOFF_LINK_WORK)/views.done: $(HANDOFF_LINK_WORK)/spef.done flow/common/abstract.tcl $(LINK_LANE_SDC) \
+                                  flow/koto_lane/views.sdc $(LINK_SDC) $(LINK)/constraints/koto_crd.shift.sdc
+	$(call lane_views_sdc,$(HANDOFF_LINK_WORK),$(LINK_LANE_SDC))
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,views_koto_lane_$$corner,flow/common/abstract.tcl,\
+	    KOTO_ODB=$(HANDOFF_LINK_LANE) KOTO_SDC=$(HANDOFF_LINK_WORK)/koto_lane.views.sdc KOTO_CORNER=$$corner \
+	    KOTO_SPEF=$(HANDOFF_LINK)/koto_lane_$$corner.spef KOTO_OUT=$(HANDOFF_LINK),$(HANDOFF_LINK_WORK)); \
+	done
+	$(call handoff_top_views,func,$(HANDOFF_LINK_TOP),$(HANDOFF_LINK),$(HANDOFF_LINK_WORK),$(LINK)/constraints)
+	$(call handoff_top_views,shift,$(HANDOFF_LINK_TOP),$(HANDOFF_LINK),$(HANDOFF_LINK_WORK),$(LINK)/constraints)
+	@touch $@
+
+$(HANDOFF_LINK_WORK)/sdc.done: $(HANDOFF_LINK_WORK)/views.done flow/common/handoff_sdc.tcl $(LINK_LANE_SDC) \
+                                $(LINK_LANE)/constraints/koto_lane.shift.sdc $(LINK_SDC) \
+                                $(LINK)/constraints/koto_crd.shift.sdc
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_session,sdc_koto_lane_$$mode,flow/common/handoff_sdc.tcl,\
+	    KOTO_ODB=$(HANDOFF_LINK_LANE) KOTO_SDC=$(LINK_LANE)/constraints/koto_lane.$$mode.sdc KOTO_MODE=$$mode \
+	    KOTO_SPEF=$(HANDOFF_LINK)/koto_lane_slow.spef KOTO_OUT=$(HANDOFF_LINK),$(HANDOFF_LINK_WORK)); \
+	  $(call handoff_session,sdc_koto_crd_$$mode,flow/common/handoff_sdc.tcl,\
+	    KOTO_ODB=$(HANDOFF_LINK_TOP) KOTO_SDC=$(LINK)/constraints/koto_crd.$$mode.sdc KOTO_MODE=$$mode \
+	    KOTO_SPEF=$(HANDOFF_LINK)/koto_crd_slow.spef KOTO_OUT=$(HANDOFF_LINK) \
+	    KOTO_EXTRA_LIBS="$(RAM_LIB) $(HANDOFF_LINK)/koto_lane_slow.lib",$(HANDOFF_LINK_WORK)); \
+	done
+	@touch $@
+
+view-check-1.5: override NUM_CORES = 4
+view-check-1.5: $(HANDOFF_LINK_WORK)/sdc.done flow/common/view_check.tcl scripts/view_wrapper.py scripts/view_check.py
+	$(call view_check,$(HANDOFF_LINK),$(BUILD)/view_check-1.5,$(LINK)/constraints)
+
+
