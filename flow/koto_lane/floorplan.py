@@ -195,9 +195,11 @@ def main():
     modules = read_netlist(args.netlist)
     leaves = list(flatten(modules, args.top))
 
-    # Area, with the flops that the scan swap will replace
+    # Area, with the flops that the scan swap will replace. A synchronizer's
+    # falling-edge stage has no scan twin but is listed all the same.
     keep = sorted(name for name, cell, owners in leaves
-                  if cell in SCAN_TWINS and any(module_kind(owner) in SYNCHRONIZERS for owner in owners))
+                  if (cell in SCAN_TWINS or cell.startswith("DFFLQN"))
+                  and any(module_kind(owner) in SYNCHRONIZERS for owner in owners))
     swapped = [cell for name, cell, owners in leaves if cell in SCAN_TWINS and name not in set(keep)]
     cell_area = sum(sizes[cell] for _, cell, _ in leaves)
     scan_area = sum(sizes[SCAN_TWINS[cell]] - sizes[cell] for cell in swapped)
