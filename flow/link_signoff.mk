@@ -105,11 +105,22 @@ link-flow-check: $(LINK)/final.done $(LINK)/constraints/koto_crd.shift.sdc
 	  $(LINK)/constraints/koto_crd.shift.sdc,$(LINK_LANE_FINAL)/koto_lane_CORNER.lib $(RAM_LIB),\
 	  $(METAL_ECO)/held_route_drc.rpt,$(LINK_FIGURES))
 
+# The two bench builds take most of an hour on their own, so they run
+# beside the other steps, on the threads that the sign-off runs leave.
+LINK_BENCH_STEPS := link-unit-bench link-bench-negative
+
 link-signoff: $(LINK_LANE)/views.done $(LINK)/final.done $(LINK)/source.done
-	@mkdir -p $(LINK_CHECKS)/logs
-	@passed=0; failed=0; \
+	@rm -rf $(LINK_CHECKS)/logs $(LINK_CHECKS)/results && mkdir -p $(LINK_CHECKS)/logs $(LINK_CHECKS)/results
+	@run_step() { \
+	  if $(MAKE) --no-print-directory $$1 $$2 > $(LINK_CHECKS)/logs/$$1.log 2>&1; then echo pass; else echo FAIL; fi \
+	    > $(LINK_CHECKS)/results/$$1; \
+	}; \
+	( for step in $(LINK_BENCH_STEPS); do run_step $$step NUM_CORES=3; done ) & \
+	for step in $(filter-out $(LINK_BENCH_STEPS),$(LINK_SIGNOFF_STEPS)); do run_step $$step; done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(LINK_SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step > $(LINK_CHECKS)/logs/$$step.log 2>&1; then \
+	  if [ "$$(cat $(LINK_CHECKS)/results/$$step 2>/dev/null)" = pass ]; then \
 	    echo "$$step: pass"; passed=$$((passed + 1)); \
 	  else \
 	    echo "$$step: FAIL, last lines of $(LINK_CHECKS)/logs/$$step.log:"; \
