@@ -434,10 +434,11 @@ the reset meets are treated as follows.
   launched. The FFT cluster must drop all of its beats. After release the
   lane sends the cut bursts again, whole and in their order, before the
   rest of the sweep, so no burst is lost or taken whole twice.
-- BURSTS counts a burst when it is sent whole, two core_clk edges after
-  its eighth beat leaves. A cut burst is counted once, when it is sent
-  again whole, and DONE rises only after every burst of the sweep has been
-  sent whole.
+- BURSTS counts a burst once it has been sent whole. The lane counts it
+  at the second core_clk edge after its eighth beat leaves, and a read of
+  LANEn_PERF shows it from the seventh edge. A cut burst is counted once,
+  when it is sent again whole, and DONE rises only after every burst of
+  the sweep has been sent whole.
 
 This holds at every beat of a burst, for bursts back to back, and at 4
 and 8 decoders. F is exact at the lane's first synchronizer stage. At the

@@ -36,12 +36,35 @@ LINK_BENCH_RTL = $(LINK_SRC)/rtl/common/koto_pkg.sv \
 # ------------------------------------------------------------
 # Bench of the release on its RTL
 # ------------------------------------------------------------
-LINK_BENCH_RUNS ?= $(METAL_BENCH_RUNS)
+# Release 1.4's runs, with the ret reset and credit runs joined by the
+# release's own cases
+LINK_BENCH_RUNS ?= $(patsubst reset_ret,reset_ret_link,$(patsubst credits_wait,credits_link,$(METAL_BENCH_RUNS)))
 
 link-bench: $(LINK)/source.done
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(LINK)/bench BENCH_RUNS="$(LINK_BENCH_RUNS)" \
 	  BENCH_RTL="$(LINK_BENCH_RTL)" \
 	  BENCH_SOURCES="$(addprefix $(LINK_SRC)/,tb/koto_bench_pkg.sv tb/koto_lane_receiver.sv tb/koto_crd_tb.sv)"
+
+# ------------------------------------------------------------
+# Bench of the release at four decoders a lane
+# ------------------------------------------------------------
+# The lanes take NUM_DECODERS from the package, so a copy of the release's
+# package with 4 is compiled in its place.
+LINK_N4_DIR         = $(LINK)/bench/n4
+LINK_N4_PKG         = $(LINK_N4_DIR)/koto_pkg.sv
+LINK_BENCH_N4_RUNS ?= decode malformed reset_ret_link credits_link latency workload
+
+$(LINK_N4_PKG): $(LINK)/source.done
+	@mkdir -p $(LINK_N4_DIR)
+	sed 's/NUM_DECODERS = 8;/NUM_DECODERS = 4;/' $(LINK_SRC)/rtl/common/koto_pkg.sv > $@
+	grep -q "NUM_DECODERS = 4;" $@
+
+$(LINK_N4_DIR)/verilator/$(BENCH_TOP): $(LINK_N4_PKG)
+	$(call verilate,$(LINK_N4_DIR)/verilator,$(LINK_N4_PKG) $(filter-out %/koto_pkg.sv,$(LINK_BENCH_RTL)) \
+	  $(BENCH_CELLS) $(addprefix $(LINK_SRC)/,tb/koto_bench_pkg.sv tb/koto_lane_receiver.sv tb/koto_crd_tb.sv))
+
+link-bench-n4: $(LINK_N4_DIR)/verilator/$(BENCH_TOP) $(BENCH_CASES)
+	$(call run_bench,$(LINK_N4_DIR),$(LINK_N4_DIR)/verilator/$(BENCH_TOP),$(LINK_BENCH_N4_RUNS))
 
 # ============================================================
 # Lane of release 1.5
