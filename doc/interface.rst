@@ -436,7 +436,7 @@ the reset meets are treated as follows.
   rest of the sweep, so no burst is lost or taken whole twice.
 - BURSTS counts a burst once it has been sent whole. The lane counts it
   at the second core_clk edge after its eighth beat leaves, and a read of
-  LANEn_PERF shows it from the seventh edge. A cut burst is counted once,
+  LANEn_PERF shows it no later than the seventh edge. A cut burst is counted once,
   when it is sent again whole, and DONE rises only after every burst of
   the sweep has been sent whole.
 
