@@ -35,6 +35,24 @@ koto_crd_eco,setup_slack_ns,0.001903
 koto_crd_eco,synth_cells,15432
 koto_crd_eco,timed_endpoints,24330
 koto_crd_eco,wire_length_um,933031
+koto_crd_link,bench_lane_throughput_pct,98.7
+koto_crd_link,bench_read_latency_cycles,6
+koto_crd_link,bench_workload_end_ns,2466
+koto_crd_link,bench_workload_start_ns,995
+koto_crd_link,cell_area_um2,5540.23
+koto_crd_link,core_area_um2,102135
+koto_crd_link,die_area_um2,104129
+koto_crd_link,excepted_endpoints,2096
+koto_crd_link,exceptions,21
+koto_crd_link,hold_slack_ns,0.000374
+koto_crd_link,max_delays_ns,0.3
+koto_crd_link,multicycles,-1
+koto_crd_link,period_ns,0.70922
+koto_crd_link,power_mw,79.0108
+koto_crd_link,setup_slack_ns,0.000245
+koto_crd_link,synth_cells,14748
+koto_crd_link,timed_endpoints,24614
+koto_crd_link,wire_length_um,947926
 koto_crd_lp,bench_lane_throughput_pct,98.7
 koto_crd_lp,bench_read_latency_cycles,6
 koto_crd_lp,bench_workload_end_ns,2466
@@ -107,6 +125,24 @@ koto_lane,setup_slack_ns,0.014696
 koto_lane,synth_cells,36790
 koto_lane,timed_endpoints,27053
 koto_lane,wire_length_um,191612
+koto_lane_link,bench_lane_throughput_pct,98.7
+koto_lane_link,bench_read_latency_cycles,6
+koto_lane_link,bench_workload_end_ns,2466
+koto_lane_link,bench_workload_start_ns,995
+koto_lane_link,cell_area_um2,5970.09
+koto_lane_link,core_area_um2,7790.36
+koto_lane_link,die_area_um2,8176.32
+koto_lane_link,excepted_endpoints,290
+koto_lane_link,exceptions,15
+koto_lane_link,hold_slack_ns,0.003747
+koto_lane_link,max_delays_ns,1.00922
+koto_lane_link,multicycles,-1
+koto_lane_link,period_ns,0.70922
+koto_lane_link,power_mw,10.6373
+koto_lane_link,setup_slack_ns,0.014585
+koto_lane_link,synth_cells,36182
+koto_lane_link,timed_endpoints,27599
+koto_lane_link,wire_length_um,192394
 koto_lane_metal,bench_lane_throughput_pct,98.7
 koto_lane_metal,bench_read_latency_cycles,6
 koto_lane_metal,bench_workload_end_ns,2466
