@@ -263,11 +263,17 @@ of release 1.5 in section 2.30.
 - Sign-off's mutant draws on release 1.5 leave two mutants of the corner
   turn alive through the top: 97 ('decoded_valid && advance' stuck at 1 in
   lane 0's consume) and 110 (the block of tile 0's slot 4 stuck open in
-  lane 2). By reasoning 110 cannot act, since only slots 0 and 1 of a tile
-  can be waiting while it is blocked, and 97 may write a held codeword
-  twice into the same slot; neither has a bench case or a proof yet. The
-  other survivors are those of the locked proofs (lane 8, 90 and 95, top
-  26, under new numbers).
+  lane 2). 97 can be seen at the ports: after a credit stall with both
+  tiles full, its held codeword waits two edges in the first-slot stage,
+  and the third burst after the stall comes 2 cycles late. A credits_link
+  case that checks that spacing caught it in the simulator at 8 and 4
+  decoders (commit 33aaf72), but it was not built in Verilator nor run in
+  sign-off, so it was taken back out (commit after 33aaf72) and the
+  released bench does not hold it. 110 cannot act by reasoning, since only
+  slots 0 and 1 of a tile can be waiting while it is blocked; a bounded
+  equivalence check ended undecided after 420 s. The other survivors are
+  those of the locked proofs (lane 8, 90 and 95, top 26, under new
+  numbers).
 - For release 1.5, `make signoff`, `make eco-signoff`, `make lp-signoff`,
   `make spare-signoff` and `make metal-signoff` were not run again; the
   clean checkout rebuilt releases 1.0, 1.3 and 1.4 with the same final
